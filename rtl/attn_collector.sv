@@ -78,10 +78,19 @@ module attn_collector (
     end
   end
 
-  a_conveyor_free: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait for the first reset, so that a random start
+  // before reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  a_conveyor_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !res_valid[0] || !shifting || group_done);
 
-  a_lanes_in_step: assert property (@(posedge clk) disable iff (!rst_n)
+  a_lanes_in_step: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     res_valid == 8'h00 || res_valid == 8'hff);
 
   // ------------------------------------------------------------------
@@ -216,7 +225,7 @@ module attn_collector (
   assign r_addr1 = write[1] ? write_addr : issue_word[7:0];
   assign r_wdata = conveyor[0];
 
-  a_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (write & read) == 2'b00);
 
   assign last_pixel_written = group_done;

@@ -180,7 +180,16 @@ module attn_loader (
 
   assign bank_ready = bank_full;
 
-  a_fill_bank_free: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait for the first reset, so that a random start
+  // before reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  a_fill_bank_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !store || !bank_full[fill_bank]);
 
   // ------------------------------------------------------------------

@@ -47,7 +47,16 @@ module attn_spine (
     end
   end
 
-  a_pending_range: assert property (@(posedge clk) disable iff (!rst_n)
+  // The checks wait for the first reset, so that a random start
+  // before reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  a_pending_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(group_returned && !group_issued && pending == 3'd0) && !(group_issued && pending == 3'd7));
 
   // ------------------------------------------------------------------

@@ -441,39 +441,48 @@ module attn_tile
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
+  // The checks wait for the first reset, so that a random start
+  // before reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_q)
+      reset_seen <= 1'b1;
+  end
+
   a_dot_operands_hold: assert property (
-    @(posedge clk_core) disable iff (!rst_q)
+    @(posedge clk_core) disable iff (!rst_q || !reset_seen)
     !key_p |=> $stable(q_operand) && $stable(k_operand)
   );
 
   a_scale_operands_hold: assert property (
-    @(posedge clk_core) disable iff (!rst_q)
+    @(posedge clk_core) disable iff (!rst_q || !reset_seen)
     !key_d1 |=> $stable(dot_sum) && $stable(scale_work)
   );
 
   a_pv_operands_hold: assert property (
-    @(posedge clk_core) disable iff (!rst_q)
+    @(posedge clk_core) disable iff (!rst_q || !reset_seen)
     !key_s2 |=> $stable(weight) && $stable(v_max)
   );
 
   a_normalizer_free: assert property (
-    @(posedge clk_core) disable iff (!rst_q)
+    @(posedge clk_core) disable iff (!rst_q || !reset_seen)
     last_acc |-> !normalizer_busy
   );
 
   if (HALVES == 2) begin : g_half_checks
     a_slot_pairs: assert property (
-      @(posedge clk_core) disable iff (!rst_q)
+      @(posedge clk_core) disable iff (!rst_q || !reset_seen)
       key_p && !half |=> key_p && $stable(data_p)
     );
 
     a_half_at_group_start: assert property (
-      @(posedge clk_core) disable iff (!rst_q)
+      @(posedge clk_core) disable iff (!rst_q || !reset_seen)
       first_p |-> !half
     );
 
     a_half_at_query: assert property (
-      @(posedge clk_core) disable iff (!rst_q)
+      @(posedge clk_core) disable iff (!rst_q || !reset_seen)
       qload_p |-> !half
     );
   end

@@ -103,9 +103,18 @@ module attn_tile_normalizer
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
+  // The checks wait for the first reset, so that a random start
+  // before reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_normalize) begin
+    if (!rst_q)
+      reset_seen <= 1'b1;
+  end
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_check
     a_quotient_range: assert property (
-      @(posedge clk_normalize) disable iff (!rst_q)
+      @(posedge clk_normalize) disable iff (!rst_q || !reset_seen)
       last_acc |-> (magnitude[c] >> (QUOTIENT_BITS - 1)) < ACC_WIDTH'(total)
     );
   end

@@ -56,9 +56,18 @@ module attn_tile_result
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
+  // The checks wait for the first reset, so that a random start
+  // before reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_normalize) begin
+    if (!rst_q)
+      reset_seen <= 1'b1;
+  end
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_check
     a_result_range: assert property (
-      @(posedge clk_normalize) disable iff (!rst_q)
+      @(posedge clk_normalize) disable iff (!rst_q || !reset_seen)
       done |-> ({1'b0, whole[c]} + (DATA_WIDTH+1)'(round_up[c])) <= (DATA_WIDTH+1)'(127 + negative[c])
     );
   end

@@ -529,7 +529,16 @@ module fascia_attn (
     end
   end
 
-  a_group_latency: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+  // The checks wait for the first reset, so that a random start
+  // before reset is not judged.
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  a_group_latency: assert property (@(posedge clk_core) disable iff (!core_rst_n || !reset_seen)
     !key_age[44] || latency_credit > 0);
 
 endmodule
