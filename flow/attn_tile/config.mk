@@ -50,6 +50,10 @@ export PLACE_DENSITY      = 0.64
 # repair buffers get their supply pins here
 export POST_RESIZE_TCL    = flow/common/connect_supplies.tcl
 
+# Repair aims 20% under the slew limit. Extracted wires gave scan_en's
+# enable pins 15% more slew than the global-route estimate (run R08).
+export SLEW_MARGIN        = 20
+
 # Scan chains are stitched on the detailed placement.
 export POST_DETAIL_PLACE_TCL = flow/common/scan_stitch.tcl
 export SCAN_CHAINS           = 4
@@ -71,7 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/common/post_cts.tcl
 export BLOCK_SDC_FILE         = $(SDC_FILE)
 
-# margins in ps, hold for the flat timing of the top
+# Margins in ps. Hold keeps room for flat timing at the top. A hold
+# margin of 25 took 3,107 hold buffers, mostly on the shift paths, and
+# the tile then failed global routing with 3,065 overflows.
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 15
 

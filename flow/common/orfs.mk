@@ -5,7 +5,7 @@
 # Run from the repository root, with every path relative to it.
 
 FLOW_HOME    ?= /opt/orfs/flow
-ORFS_CORES   ?= 4
+ORFS_CORES   ?= 8
 ORFS_SEED     = 1
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, and flops
