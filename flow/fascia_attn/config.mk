@@ -84,8 +84,48 @@ export GPL_ROUTABILITY_DRIVEN = 0
 
 export POST_RESIZE_TCL = flow/common/connect_supplies.tcl
 
+# The top's own chains (32 to 35) are stitched on the detailed
+# placement, and the tiles' chain outputs joined to their ports.
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+# clock_tree.tcl builds the root, the tile feed and H-tree and the
+# register branches, and names the nets below them in CTS_ARGS. Stage
+# counts set the arrivals: tile pins as early as the feed allows (about
+# 315 ps, late, SS) and the top's sinks at the tiles' mean arrival,
+# about 575 ps, inside the stream port registers' window of 550 to 595.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
+export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_R
+export CLOCK_SRAM_BUFFER      = BUFx8_ASAP7_75t_R
+export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_R
+export CLOCK_DELAY_STEP       = 24.5
+export CLOCK_TILE_FEED_STAGES ?= 2
+export CLOCK_GATE_STAGES      ?= 1
+export CLOCK_REGISTER_STAGES  ?= 3
+export CLOCK_SINK_TARGET      ?= 565
+export CLOCK_SRAM_TAP         ?= 1
+export CTS_TREE_ARGS          = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+
+# clock_balance.tcl joins the SRAM clock pins to the register branch and
+# delays early gated groups to the target, then timing is repaired with
+# the constraints read again on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+export BLOCK_SDC_FILE         = $(SDC_FILE)
+
+# margins in ps
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 15
+
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
+export MIN_CLK_ROUTING_LAYER        = M4
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

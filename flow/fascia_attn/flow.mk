@@ -30,7 +30,28 @@ $(TOP_WORK)/tile_placed/%: $(TILE_PLACED_DIR)/%
 
 top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),TILE_VIEW_DIR=$(TOP_TILE_DIR) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-report top-picture top-early top-elapsed
+# From the clock tree on, the top is timed on the routed tile's views,
+# clock-tree-path arcs included, one Liberty file a corner.
+TILE_BUILT_VIEWS ?= build/flow/attn_tile/views
+TOP_BUILT_DIR     = $(TOP_WORK)/tile_built
+TOP_BUILT_FILES   = $(addprefix $(TOP_BUILT_DIR)/,attn_tile.lef attn_tile_slow.lib attn_tile_fast.lib 1_2_yosys.v)
+
+$(TOP_BUILT_DIR)/attn_tile_slow.lib: $(TILE_BUILT_VIEWS)/attn_tile_SS.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_BUILT_DIR)/attn_tile_fast.lib: $(TILE_BUILT_VIEWS)/attn_tile_FF.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_BUILT_DIR)/%: $(TILE_PLACED_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+top_built_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),TILE_VIEW_DIR=$(TOP_BUILT_DIR) $(1))
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-report top-picture \
+  top-early top-elapsed
 
 # ------------------------------------------------------------------
 # Stages
@@ -52,12 +73,32 @@ top-place: top-floorplan
 	$(call top_orfs,place)
 	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-report top-picture
 
+# The stages below restart from the previous stage's database.
+top-cts: $(TOP_BUILT_FILES)
+	$(call top_built_orfs,do-cts)
+	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-report REPORT_STAGE=4_cts
+
+top-route: $(TOP_BUILT_FILES)
+	$(call top_built_orfs,do-route)
+	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-report REPORT_STAGE=5_1_grt
+
+top-final: $(TOP_BUILT_FILES)
+	$(call top_built_orfs,do-finish)
+	$(call top_built_orfs,do-gds)
+	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-report top-picture REPORT_STAGE=6_final
+
 # ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------
+REPORT_STAGE ?= 3_place
+top_stage_orfs = $(if $(filter 2_% 3_%,$(REPORT_STAGE)),$(call top_orfs,$(1)),$(call top_built_orfs,$(1)))
+
+# Once the tree is built, the clock arrivals by sink group at SS too.
 top-report:
 	mkdir -p $(TOP_REPORTS)
-	$(call top_orfs,RUN_SCRIPT=flow/fascia_attn/report_timing.tcl RUN_LOG_NAME_STEM=3_report_timing run)
+	$(call top_stage_orfs,RUN_SCRIPT=flow/fascia_attn/report_timing.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_timing REPORT_STAGE=$(REPORT_STAGE) run)
+	$(if $(filter 2_% 3_%,$(REPORT_STAGE)),,$(call top_stage_orfs,RUN_SCRIPT=flow/fascia_attn/report_clock.tcl \
+	  RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_clock REPORT_STAGE=$(REPORT_STAGE) CORNERS=slow run))
 
 top-picture:
 	$(call top_orfs,RUN_SCRIPT=flow/fascia_attn/picture.tcl RUN_LOG_NAME_STEM=3_picture run)

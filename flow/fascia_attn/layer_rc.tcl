@@ -8,3 +8,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # flow's power grid analysis (PSM-0021). Values from the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Clock wires are estimated as M5, where the router puts them.
+set_wire_rc -clock -layer M5

@@ -1,0 +1,233 @@
+# ------------------------------------------------------------------
+# clock_balance.tcl
+# SRAM clocks and delay balancing of the gated groups
+# ------------------------------------------------------------------
+# Sourced after clock tree synthesis. clock_tree.tcl took the SRAM
+# clock pins off, because the tree builder gives macros a shallow tree
+# of their own that clocks them well before the registers. Each SRAM
+# now gets a buffer beside its clock pin, fed from a stage of the
+# register branch (CLOCK_SRAM_TAP) that leaves room for its long wire.
+#
+# The tree builder balances each gate's net on its own, so the groups
+# behind the gates arrive up to 120 ps apart. Each group (the
+# registers behind one gate, one leaf of the direct registers, one SRAM)
+# is delayed by buffers at its entry until its mean late arrival lies
+# near the target: the latest group's mean, or CLOCK_SINK_TARGET if
+# that is later.
+
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set sram_master  [$db findMaster $::env(CLOCK_SRAM_BUFFER)]
+set delay_master [$db findMaster $::env(CLOCK_DELAY_BUFFER)]
+set target_ps    $::env(CLOCK_SINK_TARGET)
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A buffer between a pin and its net, beside the pin's cell
+proc insert_before {block master iterm name} {
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set fed [odb::dbNet_create $block $name]
+  $fed setSigType CLOCK
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $fed
+  $iterm connect $fed
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# ------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------
+set trunk [$block findNet clk_trunk_registers]
+set sram_tap [$block findNet clk_trunk_registers_$::env(CLOCK_SRAM_TAP)]
+if {$trunk eq "NULL" || $sram_tap eq "NULL"} {
+  utl::error FLW 955 "The register branch or its SRAM tap is missing."
+}
+set groups [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set box [$iterm getBBox]
+  set name clk_sram_[lindex [split $inst_name /] 0]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $sram_master ${name}_buffer]
+  [$buffer findITerm A] connect $sram_tap
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set groups $name [list [$buffer findITerm A] [list [pin_name $iterm]]]
+}
+
+# ------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------
+# A gate's group is every register below its output; the direct group
+# is every register below the tree builder's buffers on the register
+# branch. Each group's entry is the pin where delay goes in.
+proc sinks_below {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        # the tree builder's dummy loads drive nothing
+        set below [[$inst findITerm Y] getNet]
+        if {$below ne "NULL"} {
+          lappend pending $below
+        }
+      } else {
+        lappend sinks [pin_name $iterm]
+      }
+    }
+  }
+  return $sinks
+}
+
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set groups [$inst getName] [list [$inst findITerm CLK] [sinks_below [[$inst findITerm GCLK] getNet]]]
+  }
+}
+# The directly clocked registers are spread over the whole core and
+# their tree is uneven, so each of its leaf nets is a group of its
+# own, whose entry is a new buffer in front of the leaf's registers.
+set pending [list $trunk]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set below [[$inst findITerm Y] getNet]
+      if {$below ne "NULL"} {
+        lappend pending $below
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads]} {
+    set name leaf_[$net getName]
+    set buffer [odb::dbInst_create $block $sram_master ${name}_buffer]
+    set fed [odb::dbNet_create $block $name]
+    $fed setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $fed
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $fed
+    }
+    lassign [centroid $loads] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set groups $name [list [$buffer findITerm A] [lmap iterm $loads {pin_name $iterm}]]
+  }
+}
+
+# ------------------------------------------------------------------
+# Balancing
+# ------------------------------------------------------------------
+proc group_mean {pins} {
+  set sum 0.0
+  foreach name $pins {
+    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The target is fixed before any delay goes in, so that a group pushed
+# past it does not raise it. The step is the mean delay that one buffer
+# added in the previous round.
+set means [dict create]
+dict for {name group} $groups {
+  dict set means $name [group_mean [lindex $group 1]]
+}
+set latest ""
+dict for {name mean} $means {
+  if {$latest eq "" || $mean > [dict get $means $latest]} {
+    set latest $name
+  }
+}
+set target [expr {max($target_ps, [dict get $means $latest])}]
+utl::report [format "clock balance target %.1f ps (latest group %s at %.1f ps)" $target $latest [dict get $means $latest]]
+
+# All delay goes in at once from the first means, at the step of one
+# buffer on such a chain, and a few rounds then add single buffers
+# where the loads of the shared nets moved a group.
+set step_ps $::env(CLOCK_DELAY_STEP)
+set added 0
+for {set round 0} {$round <= 4} {incr round} {
+  set delayed {}
+  dict for {name group} $groups {
+    set lag [expr {$target - [dict get $means $name]}]
+    set count [expr {$round == 0 ? int(floor($lag / $step_ps)) : ($lag > 0.6 * $step_ps ? 1 : 0)}]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [insert_before $block $delay_master [lindex [dict get $groups $name] 0] clk_delay_$added]
+      dict set groups $name [list [$buffer findITerm A] [lindex [dict get $groups $name] 1]]
+      incr added
+    }
+    if {$count} {
+      lappend delayed $name
+    }
+  }
+  if {![llength $delayed]} {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {name group} $groups {
+    dict set means $name [group_mean [lindex $group 1]]
+  }
+  utl::report [format "clock balance round %d: %d groups delayed, means %.1f to %.1f ps" \
+    $round [llength $delayed] [tcl::mathfunc::min {*}[dict values $means]] \
+    [tcl::mathfunc::max {*}[dict values $means]]]
+}
+dict for {name group} $groups {
+  utl::report [format "clock group %-55s %5d sinks, mean %.1f ps" $name [llength [lindex $group 1]] \
+    [group_mean [lindex $group 1]]]
+}
+utl::report "clock balance: $added delay buffers"
+
+global_connect
+detailed_placement
