@@ -10,9 +10,12 @@ JOBS   ?= 8
 
 include flow/attn_tile/Makefile
 include flow/fascia_attn/flow.mk
+include scripts/checks_activity.mk
+include scripts/checks_flat.mk
 
 .PHONY: all test ci model-test cases-check function assertions tile-early-ci top-early-ci \
-        floorplan-check floorplan-check-selftest top-floorplan-check place tile-gate top-gate
+        floorplan-check floorplan-check-selftest top-floorplan-check place tile-gate top-gate \
+        tile-build top-build tile-signoff top-signoff own-checks signoff
 
 all: place
 
@@ -28,10 +31,10 @@ cases-check:
 	diff -r -x index.txt tests/cases build/cases && diff tests/cases/index.txt build/cases/index.txt
 
 # ------------------------------------------------------------------
-# Function: lock, design rules, bench and mutants
+# Function: lock, design rules, bench, coverage and mutants
 # ------------------------------------------------------------------
 function:
-	signoff run signoff/fascia_attn.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/fascia_attn.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The bench again with the RTL's assertions compiled in
 assertions:
@@ -68,6 +71,28 @@ floorplan-check-selftest:
 
 top-floorplan-check:
 	openroad -exit -no_init -python scripts/check_floorplan.py top $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(TILE_RESULTS)/2_floorplan.odb
+
+# ------------------------------------------------------------------
+# Back end and sign-off of both levels
+# ------------------------------------------------------------------
+# The tile is built and signed off first, and the top reads its routed
+# views. SIGNOFF_ARGS takes --record after a change that moves figures.
+SIGNOFF_ARGS ?=
+
+tile-build: tile-place tile-views tile-cts tile-route tile-final tile-views-final
+
+top-build: top-place top-cts top-route top-final
+
+tile-signoff:
+	signoff run signoff/attn_tile.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/attn_tile.full
+
+top-signoff:
+	signoff run signoff/fascia_attn.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/fascia_attn.full
+
+# the project's own checks beside sign-off
+own-checks: flat-timing flat-clock slvt-share latency-check toggles-check
+
+signoff: tile-build tile-signoff top-build top-signoff own-checks
 
 # ------------------------------------------------------------------
 # Continuous integration
