@@ -1,0 +1,14 @@
+name,figure,value
+attn_tile,bench_row_cycles,4358
+attn_tile,cell_area_um2,5908.28
+attn_tile,core_area_um2,9443.17
+attn_tile,die_area_um2,9702
+attn_tile,excepted_endpoints,0
+attn_tile,exceptions,2
+attn_tile,hold_slack_ns,0.005548
+attn_tile,period_ns,1.111
+attn_tile,power_mw,12.3065
+attn_tile,setup_slack_ns,0.029326
+attn_tile,synth_cells,42120
+attn_tile,timed_endpoints,14984
+attn_tile,wire_length_um,185622
