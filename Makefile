@@ -12,6 +12,8 @@ include flow/attn_tile/Makefile
 include flow/fascia_attn/flow.mk
 include scripts/checks_activity.mk
 include scripts/checks_flat.mk
+include scripts/checks_scan.mk
+include scripts/checks_power.mk
 
 .PHONY: all test ci model-test cases-check function assertions tile-early-ci top-early-ci \
         floorplan-check floorplan-check-selftest top-floorplan-check place tile-gate top-gate \
@@ -90,7 +92,8 @@ top-signoff:
 	signoff run signoff/fascia_attn.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/fascia_attn.full
 
 # the project's own checks beside sign-off
-own-checks: flat-timing flat-clock slvt-share latency-check toggles-check
+own-checks: flat-timing flat-clock slvt-share latency-check toggles-check scan-shift-tile scan-shift-top \
+  four-state-tile four-state-top power-ratios
 
 signoff: tile-build tile-signoff top-build top-signoff own-checks
 

@@ -19,61 +19,57 @@ in doc/images/attn_tile_place.png.*
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the model and both levels'
-placements are in place. The tile has been taken through clock tree, routing and GDS, and
-its first full sign-off run failed three checks (run R08); the top has no full run yet.
+The design is **not signed off** as a whole. The tile `attn_tile` passed the sign-off
+command in full (SIGNOFF PASS, run R11). The top has been placed, scan-stitched, given
+its clock tree and routed; its full sign-off run is open. The RTL is frozen at commit
+0eb08b6 (specification, section 12); later RTL changes need a reason from a report, a
+review or a failing test.
 
 Targets against measured figures are listed below. Each figure names its run in
 `runs/` and the commit it was made from.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R03, c831d99 |
-| Tile placed setup slack at SS, OCV and uncertainty | at least -56 ps | +66.6 ps | R02, 3cc43e7 |
-| Tile placed hold slack at SS (ideal clock) | at least 0 | +13.8 ps | R02, 3cc43e7 |
-| Tile starting utilization | 58% | 57.97% | R02, 3cc43e7 |
-| Tile cells (synthesized) | at most 56,000 (plan 28,000) | 42,095 | R01, 3cc43e7 |
-| Tile SLVT share | at most 32% | 0% (placed) | R02, 3cc43e7 |
-| Mutants caught, all / control | 85% / 70% | passed | R03, c831d99 |
-| Top placed setup slack at SS (ideal clocks, tile abstract) | at least -56 ps | +203.3 ps (estimate) | R05, 24d2c8f |
-| Top placed hold slack at FF (before hold repair) | at least 0 | +6.2 ps (estimate) | R05, 24d2c8f |
+| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R11, 3de5b38 |
+| Group latency (latency-check) | at most 44 cycles | 31 (COLUMNS 16), 32 (COLUMNS 8) | latency-check, 3de5b38 |
+| Operand toggles on masked and invalid keys (toggles-check) | none | 0 on 64,325 masked slots each | toggles-check, 3de5b38 |
+| Coverage, lines / branches | 90% / 90% | 98.4% / 96.6% | R11, 3de5b38 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 80.0% | R11, 3de5b38 |
+| Tile full sign-off | SIGNOFF PASS | PASS | R11, 3de5b38 |
+| Tile setup / hold slack, sign-off | at least 0 | +29.3 ps (SS) / +5.5 ps (FF) | R11, 3de5b38 |
+| Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 48.5 ps / 261.9 ps | R11, 3de5b38 |
+| Tile static IR drop | at most 0.8% | 0.24% | R11, 3de5b38 |
+| Tile cells (synthesized) | at most 56,000 (plan 28,000) | 42,120 | R09, 0eb08b6 |
+| Tile starting utilization | 58% | 58.01% | R09, 0eb08b6 |
 | Top flat starting utilization | 52% | 52.0% | R05, 24d2c8f |
 | Tile channels | at most 12 um | 4.0 um | R05, 24d2c8f |
-| Setup and hold at 900 and 100 MHz, signed off | met | open | |
-| Tile setup / hold slack, sign-off, worst corner | at least 0 | +29.1 ps (SS) / +4.5 ps (FF) | R08, dd55258 |
-| Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 45.3 ps / 260 ps | R08, dd55258 |
-| Tile static IR drop, sign-off | at most 0.8% | 0.22% | R08, dd55258 |
-| Tile detailed routing violations | 0 | 0 | R07, dd55258 |
-| Tile full sign-off | SIGNOFF PASS | FAIL: electrical, gatesim, record | R08, dd55258 |
-| Top insertion delay and flat skew | 595 ps, 100 ps | open | |
-| Idle and half-rate power | 15% / 60% of full load | open | |
-| Static IR drop | 3% (0.8% tile, 2.2% top) | open | |
-| 44-cycle group latency | at most 44 | 31 by design, assertion in RTL | |
-
-Top figures rest on the tile's abstract Liberty and the SRAM's typical-only Liberty, so
-they are estimates until flat timing.
+| Tile scan shift (scan-shift-tile) | every chain flushes | pass, 4 chains | scan-shift-tile, 3de5b38 |
+| Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass | four-state-*, 3de5b38 |
+| Top clock tree: tile pins / top registers (late, SS) | 245 ps top share / 550 to 595 ps port window | 314 ps / 545 to 581 ps at CTS | R10, f221786 |
+| Top full sign-off | SIGNOFF PASS | open | |
+| Flat timing, flat insertion and skew, SLVT share, power ratios, top scan shift | see specification, section 13 | open | |
 
 Closed: the specification and its review table (doc/), the reference model with its
 tests and directed cases, the full-size RTL of both levels at COLUMNS = 16 and 8, the
-self-checking testbench (all eleven runs pass, also with the RTL assertions compiled in,
-and the mutants check passed), both levels' synthesis, floorplan and placement with scan
-flops and clock gates, the floorplan check of both levels, and `signoff run --early` on
-both placed databases (SIGNOFF PARTIAL, the best an early run can give; the top's early
-run does not yet judge paths into the tile, for want of its Liberty at the configured
-path).
+self-checking testbench, coverage and mutants (in CI), the tile from RTL to GDS and its
+views at SS, TT and FF with SIGNOFF PASS, the top's scan chains (three clk_core chains
+and one pclk chain, every tile chain joined to its ports), the top's clock tree and
+routing, and the own checks for group latency, operand toggles, four-state reset and
+the tile's scan shift.
 
-Open: the tile's sign-off misses (scan_en slew at 47 SE pins, gate-level runs stopped by
-an assertion before reset, no recorded figures), the top's scan stitching, clock tree and routing, both GDS and views,
-every full sign-off run and the project's own scripts for flat timing, skew, SLVT,
-power ratios, latency, operand toggles, four-state reset and scan shift. Four mutant
-survivors change no behaviour at the ports and are listed in runs/R03_function.rst.
+Open: the top's full sign-off run and the own checks that need its final netlist (flat
+timing, flat insertion and skew, SLVT share, power ratios, the top's scan shift). The
+feed to the tile clock pins takes about 314 ps against the top's share of 245 ps, so the
+tiles' latest registers are expected beyond the 595 ps insertion limit (run R10). Four
+mutant survivors of the top's draw change no behaviour at the ports and are listed in
+runs/R03_function.rst. Open items stand in signoff/pending with their figures.
 
 ## Tools
 
 The project needs the machine's `signoff` command (version 1.6d), which is the project's
 sign-off: only SIGNOFF PASS counts as signed off. It also uses OpenROAD-flow-scripts with
-OpenROAD and Yosys (with read_slang), Verilator 5, the ASAP7 platform of the flow, and
-Python 3 with pytest.
+OpenROAD and Yosys (with read_slang), OpenSTA (sta), Verilator 5, Icarus Verilog for
+the four-state reset check, the ASAP7 platform of the flow, and Python 3 with pytest.
 
 ## Use
 
@@ -82,13 +78,17 @@ Python 3 with pytest.
 | `make test` | the continuous-integration checks (about 30 minutes) |
 | `make model-test` | the model's pytest tests |
 | `make cases-check` | regenerates tests/cases and compares it with the committed files |
-| `make function` | signoff run on the top with lock, design, bench and mutants |
+| `make function` | signoff run on the top with lock, design, bench, coverage and mutants |
 | `make tile-place` | the tile through synthesis, floorplan and placement |
 | `make top-place` | the top through synthesis, floorplan and placement |
 | `make place` | both levels through placement, with the tile's abstract views |
 | `make assertions` | every bench run again with the RTL assertions compiled in |
 | `make floorplan-check top-floorplan-check` | floorplan and scan targets of the placed levels |
 | `make tile-gate top-gate` | open timing setup, illegal placement and floating supplies of the placed levels |
+| `make tile-build top-build` | each level from RTL to GDS and views (tile) or GDS (top) |
+| `make tile-signoff top-signoff` | the sign-off command on each level, in build/signoff/ |
+| `make own-checks` | flat timing, flat clock, SLVT share, power ratios, latency, toggles, scan shift, four-state reset |
+| `make signoff` | both levels rebuilt, signed off and checked, in that order |
 
 Every result is written under `build/`.
 
