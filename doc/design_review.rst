@@ -40,11 +40,11 @@ DR-02  D = 63, g >= 8. The first slot is valid only  high      A control pipelin
        With first and last loaded on valid keys                beside the data (Specification 1.1).
        only, lanes 1 to 7 never clear and lanes 0
        to 6 never hand over.
-DR-03  Fine gates opened by valid bits only. At D =  high      Every fine gate also opens on first,      fascia_attn_tb +test=windows,           partly
+DR-03  Fine gates opened by valid bits only. At D =  high      Every fine gate also opens on first,      fascia_attn_tb +test=windows,           passed
        0 a gated spine stage froze with bc_key and             last, its unit's busy bit and reset       fascia_attn_tb +test=reset_core,
        bc_last high and repeated the key, the                  (Specification 9.3).                      fascia_attn_tb +test=reset_apb,
        normalizer could not run without a valid                                                          fascia_attn_tb +test=reset_both,
-       key, a loader counter behind a closed gate                                                        four-state reset check (not yet run)
+       key, a loader counter behind a closed gate                                                        four-state reset check
        kept its value through reset, and flops
        behind closed gates stayed unknown in a
        four-state run.
@@ -54,9 +54,9 @@ DR-04  WINDOW written from 0 to 255 during group     high      One transfer carr
        keys 0 to 79 that never came. Window and                after its transfer (Specification 4.2,
        scale sent by two handshakes could also                 Interface 4.3).
        straddle a row start.
-DR-05  COLUMNS = 8, D = 63, g = 8, lane 0. Slots 65  medium    The half select advances only inside a    a_dot_operands_hold at COLUMNS = 8 and  partly
-       to 71 are masked for 14 cycles, and a                   valid slot (Specification 1.1).           16, zero operand toggles script (not
-       free-running half select changed the                                                              yet run)
+DR-05  COLUMNS = 8, D = 63, g = 8, lane 0. Slots 65  medium    The half select advances only inside a    a_dot_operands_hold at COLUMNS = 8 and  passed
+       to 71 are masked for 14 cycles, and a                   valid slot (Specification 1.1).           16, zero operand toggles script
+       free-running half select changed the
        multiplier operands 14 times.
 DR-06  rst_core_n fell before edge 0 and the flops   medium    The reset synchronizers assert            fascia_attn_tb +test=reset_core,        passed
        cleared at edge 3. Up to three input beats              asynchronously, and the three handshake   fascia_attn_tb +test=reset_apb
@@ -69,7 +69,7 @@ DR-07  Status transfer in flight with request and    medium    Each reset lasts 
        acknowledge, so the first request after the                                                       ns in each cycle of a transfer
        reset was acknowledged at once and its
        update was lost.
-DR-08  A clk_en register behind the gate that it     medium    clk_en drives the gate enable directly,   fascia_attn_tb +test=halfrate,          partly
+DR-08  A clk_en register behind the gate that it     medium    clk_en drives the gate enable directly,   fascia_attn_tb +test=halfrate,          passed
        drives never sees clk_en rise. With                     res_valid is a one-cycle pulse, and       fascia_attn_tb +test=idle, signoff
        res_valid a level, a gate closed right after            clk_en closes no earlier than 2 cycles    timing, gating
        it left res_valid high through idle, and the            after it (Interface 6.3 and 6.4).
@@ -145,7 +145,7 @@ DR-14  Port register window with its lower end read  high      Both ends are rea
 DR-15  A new scale between rows at D = 3. Group 0's  medium    The working scale loads on the lane's     a_scale_operands_hold at COLUMNS = 8    passed
        first slot (key 0) is valid only for lanes 0            first valid key of each group, from a     and 16, fascia_attn_tb +test=windows,
        to 3, but every lane loaded its working                 staging copy taken at the delayed first.  fascia_attn_tb +test=apb, zero operand
-       scale as the delayed first reached the scale            Every lane has such a key (its own        toggles script (not yet run)
+       scale as the delayed first reached the scale            Every lane has such a key (its own        toggles script
        stage, so the s x scale multiplier of lanes             pixel). The s register loads only on
        4 to 7 changed an operand on a masked key.              valid keys, and the operand-hold rule
        Lanes D+1 to 7 do so whenever D < 7.                    names the dot product, scale and pv

@@ -101,7 +101,8 @@ top-report:
 	  RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_clock REPORT_STAGE=$(REPORT_STAGE) CORNERS=slow run))
 
 top-picture:
-	$(call top_orfs,RUN_SCRIPT=flow/fascia_attn/picture.tcl RUN_LOG_NAME_STEM=3_picture run)
+	$(call top_stage_orfs,RUN_SCRIPT=flow/fascia_attn/picture.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_picture \
+	  REPORT_STAGE=$(REPORT_STAGE) run)
 
 top-early:
 	signoff run signoff/fascia_attn.toml --early $(TOP_RESULTS)/3_place.odb

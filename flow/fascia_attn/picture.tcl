@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------
 # picture.tcl
-# Placed layout picture of the top
+# Layout picture of the top at one stage
 # ------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
 
-set picture $::env(WORK_HOME)/fascia_attn_placed.png
+set picture $::env(WORK_HOME)/fascia_attn_$stage.png
 
 # cells, macros, pins and blockages, without the grid and the wiring
 save_image -width 2400 \
