@@ -35,6 +35,7 @@ POWER_CAL_CELL       ?= INVx1_ASAP7_75t_R
 # Settings
 # ------------------------------------------------------------------
 POWER_OUT            ?= build/power/final
+POWER_CAL            ?= $(POWER_OUT)/calibration
 POWER_IDLE_LIMIT     ?= 0.15
 POWER_HALF_LIMIT     ?= 0.60
 POWER_MIN_COVERAGE   ?= 0.90
@@ -56,8 +57,6 @@ POWER_VERILATOR_FLAGS:= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-li
                          --x-initial unique --x-assign unique --coverage-toggle --coverage-underscore \
                          -j 2 -MAKEFLAGS "OPT_FAST=-O0" --output-split 30000 --output-split-cfuncs 3000 \
                          --top-module fascia_attn_activity -o activity -Itb
-
-POWER_CAL            ?= $(POWER_OUT)/calibration
 
 .PHONY: power-ratios power-trial power-selftest power-trial-selftest power-inputs power-calibration \
         power-calibration-selftest
@@ -153,7 +152,7 @@ $(POWER_OUT)/activity/%.dat: $(POWER_OUT)/sim/activity
 	rm -f $@ $(@:.dat=.log)
 	/usr/bin/time -f "run %e s" -o $(@:.dat=.time) timeout $(POWER_SIM_TIMEOUT) \
 	  $(POWER_OUT)/sim/activity +verilator+seed+1 +verilator+coverage+file+$@.part +test=$* +seed=$(POWER_SEED) \
-	  +period_ns=1.111 +power_window=$* > $(@:.dat=.log) 2>&1 || true
+	  +period_ns=$(POWER_CLK_CORE_NS) +power_window=$* > $(@:.dat=.log) 2>&1 || true
 	grep -q "^POWER WINDOW PASS $* " $(@:.dat=.log) || \
 	  { echo "POWER FAIL: $(@:.dat=.log)"; grep -m3 "FAIL\|ERROR\|Error" $(@:.dat=.log); exit 1; }
 	mv $@.part $@
