@@ -24,6 +24,12 @@ R07    attn_tile    clock tree               +0.9      0        +8.4   n/a      
 R07    attn_tile    global route             -12.5     -12.5    +15.0  0         n/a  n/a      dd55258
 R07    attn_tile    detailed route           n/a       n/a      n/a    n/a       0    n/a      dd55258
 R08    attn_tile    sign-off (FAIL)          +29.1     0        +4.5   0         0    n/a      dd55258
+R09    attn_tile    placement                +98.0     0        +3.1   n/a       n/a  n/a      ed66114
+R09    attn_tile    clock tree               +10.8     0        +2.6   n/a       n/a  n/a      ed66114
+R09    attn_tile    global route             -3.8      -3.8     +11.1  0         n/a  n/a      ed66114
+R09    attn_tile    detailed route           n/a       n/a      n/a    n/a       0    n/a      ed66114
+R10    fascia_attn  clock tree               +16.4     0        +10.1  n/a       n/a  n/a      f221786
+R11    attn_tile    sign-off (PASS)          +29.3     0        +5.5   0         0    5,908    3de5b38
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
 
 The records below give the cause and the decision of each run.
@@ -36,3 +42,6 @@ The records below give the cause and the decision of each run.
 - R06_placed_gate.rst: the gate on timing setup, placement and supplies of placed levels.
 - R07_tile_cts_route.rst: the tile through clock tree and routing.
 - R08_tile_signoff.rst: the tile's first full sign-off run.
+- R09_tile_rebuild.rst: the tile built again on the guarded assertions, with repair under the slew limit.
+- R10_top_scan_cts.rst: the top's scan chains and clock tree, with the trials that led to it.
+- R11_tile_signoff.rst: the tile's sign-off run that passed.
