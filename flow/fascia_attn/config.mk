@@ -48,6 +48,10 @@ TILE_FAST_LIB         ?= $(TILE_VIEW_DIR)/attn_tile_fast.lib
 export ADDITIONAL_LEFS += $(SRAM_LEF) $(TILE_LEF)
 export ADDITIONAL_LIBS += $(SRAM_LIB) $(TILE_SLOW_LIB)
 
+# The tile's layout goes into the top's GDS; the fakeram has none.
+TILE_GDS              ?= build/flow/attn_tile/results/asap7/attn_tile/base/6_final.gds
+export ADDITIONAL_GDS += $(TILE_GDS)
+
 # Timing is repaired at the slow and fast corners together.
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_SLOW_LIB)
