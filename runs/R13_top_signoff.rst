@@ -1,0 +1,65 @@
+=============================
+R13 Top's first sign-off run
+=============================
+
+The routed top of run R12 was finished (fill, extraction, GDS with the tile's layout of
+run R11) and signed off in full with signoff run signoff/fascia_attn.toml -j 10 --record
+(make top-signoff, commit c8cf408). The tile's views and GDS are those of run R11. The
+project's own checks ran beside it on the run's netlists and parasitics.
+
+Checks
+======
+
+Most checks passed, among them bench, gatesim (22 items, from random starts and all
+ones), coverage, mutants, equiv, rtl, routing, power, sdc, constrained, exceptions,
+corners, placement and grid. The misses are listed in the following table. Crossings
+and structure failed in this run for want of configuration entries, and passed with
+them in runs of their own (--only crossings, --only structure), so they are not misses
+of the design.
+
+============  ==========================================================================
+Check         Miss
+============  ==========================================================================
+slack         hold -3.7 ps at FF on one endpoint (u_feeder/row_scale[3] to
+              u_spine/g_pair[0].u_stage/mid_scale[3]) in both modes; setup passes
+electrical    slew over 320 ps at 160 pins at SS, worst 621.5 ps at a spine stage's data
+              input (u_spine/g_pair[3].u_stage/mid_data[247])
+clocks        stream port registers up to 112.0 ps from their mean at SS (limit 55.6
+              ps, 34 of 294 over), and clock pin slew 70.7 ps at TT at 6 pins (limit 60)
+ir            drop 10.1% on VDD and 13.8% on VSS (limit 2.2%), at the delay buffers of a
+              north SRAM's clock, which stand beside its pin at the die's edge
+lvs           5 shorts between top nets and the inside of four tiles
+macros        the routed tile's LEF differs from the one the top was made with in the
+              obstructions of 11 layers
+============  ==========================================================================
+
+The LVS shorts and the LEF difference have one cause. The top was placed and routed on
+the placed tile's abstract (flow/fascia_attn/flow.mk copies the LEF beside the placed
+views), and its obstructions leave metal open that the routed tile uses. The top must be
+built on the routed tile's LEF.
+
+The slew, port skew and IR misses follow from the crowded spine and from a clock balance
+that was made on placement estimates (run R12). The SRAM clock buffers were placed by
+clock_balance.tcl at the SRAM's clock pin, on the die's north and south edges, outside
+the reach of the core grid's straps.
+
+Own checks
+==========
+
+The own checks read the run's netlist and parasitics (build/signoff/fascia_attn.full).
+
+===============  ======================================================================
+Check            Result
+===============  ======================================================================
+slvt-share       PASS: tile 0.27% of cells, top 0.57% (limit 32%)
+flat-clock       FAIL: insertion 691.2 ps (limit 595), block skew 241.1 ps (limit 100),
+                 top's share to the tile pins 349 to 363 ps (limit 245), skew within a
+                 tile 87.6 ps with OCV both ways (limit 80; late arrivals alone 55.3 ps),
+                 no stream port register inside 550 to 595 ps (468 to 643 ps)
+scan-shift-top   see the run table of the README
+flat-timing      see the run table of the README
+power-ratios     see the run table of the README
+===============  ======================================================================
+
+The tile's own figures pass in the flat run: insertion from its pin 315 to 317 ps (limit
+350) and shared path 44 to 47 ps (limit 80).

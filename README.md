@@ -10,31 +10,27 @@ that holds eight 256x128 SRAMs, the stream loader, the broadcast feeder and spin
 result collector and the APB registers. Results are bit-exact against the Python model
 in `model/`.
 
-![Placed top](doc/images/fascia_attn_place.png)
-
-*The top after detailed placement (run R05): SRAM banks north and south of the spine's
-west end, the loader, feeder and collector between them, eight tiles in two rows of four
-(lower row R0, upper row mirrored) with the broadcast spine between. The placed tile is
-in doc/images/attn_tile_place.png.*
-
 ## Status
 
 The design is **not signed off** as a whole. The tile `attn_tile` passed the sign-off
-command in full (SIGNOFF PASS, run R11). The top has been placed, scan-stitched, given
-its clock tree and routed; its full sign-off run is open. The RTL is frozen at commit
-0eb08b6 (specification, section 12); later RTL changes need a reason from a report, a
-review or a failing test.
+command in full (SIGNOFF PASS, run R11). The top `fascia_attn` has been taken through
+scan stitching, clock tree, routing and GDS, and its first full sign-off run (run R13)
+failed on hold at one endpoint, slew, port-register skew and clock-pin slew, IR drop,
+LVS shorts into the tiles and the tile's LEF; every other check of that run passed,
+gate-level simulation, mutants and coverage among them. The open items stand in
+signoff/pending with their figures. The RTL is frozen at commit 0eb08b6 (specification,
+section 12); later RTL changes need a reason from a report, a review or a failing test.
 
 Targets against measured figures are listed below. Each figure names its run in
-`runs/` and the commit it was made from.
+`runs/` or the make target of the check, and the commit it was made from.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R11, 3de5b38 |
+| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R13, c8cf408 |
 | Group latency (latency-check) | at most 44 cycles | 31 (COLUMNS 16), 32 (COLUMNS 8) | latency-check, 3de5b38 |
 | Operand toggles on masked and invalid keys (toggles-check) | none | 0 on 64,325 masked slots each | toggles-check, 3de5b38 |
-| Coverage, lines / branches | 90% / 90% | 98.4% / 96.6% | R11, 3de5b38 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 80.0% | R11, 3de5b38 |
+| Coverage, lines / branches | 90% / 90% | 98.4% / 96.6% (tile run) | R11, 3de5b38 |
+| Mutants caught, all / control | 85% / 70% | passed at both levels | R11, R13 |
 | Tile full sign-off | SIGNOFF PASS | PASS | R11, 3de5b38 |
 | Tile setup / hold slack, sign-off | at least 0 | +29.3 ps (SS) / +5.5 ps (FF) | R11, 3de5b38 |
 | Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 48.5 ps / 261.9 ps | R11, 3de5b38 |
@@ -43,26 +39,40 @@ Targets against measured figures are listed below. Each figure names its run in
 | Tile starting utilization | 58% | 58.01% | R09, 0eb08b6 |
 | Top flat starting utilization | 52% | 52.0% | R05, 24d2c8f |
 | Tile channels | at most 12 um | 4.0 um | R05, 24d2c8f |
-| Tile scan shift (scan-shift-tile) | every chain flushes | pass, 4 chains | scan-shift-tile, 3de5b38 |
-| Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass | four-state-*, 3de5b38 |
-| Top clock tree: tile pins / top registers (late, SS) | 245 ps top share / 550 to 595 ps port window | 314 ps / 545 to 581 ps at CTS | R10, f221786 |
-| Top full sign-off | SIGNOFF PASS | open | |
-| Flat timing, flat insertion and skew, SLVT share, power ratios, top scan shift | see specification, section 13 | open | |
+| SLVT share, tile / top (slvt-share) | at most 32% | 0.27% / 0.57% | R13, c8cf408 |
+| Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 and 36 chains | R13, c8cf408 |
+| Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass | 3de5b38 |
+| Top full sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir, lvs, macros | R13, c8cf408 |
+| Top hold slack, sign-off | at least 0 | -3.7 ps (FF, one endpoint); setup passes | R13, c8cf408 |
+| Top static IR drop | at most 2.2% | 10.1% VDD, 13.8% VSS | R13, c8cf408 |
+| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 691.2 ps | R13, c8cf408 |
+| Skew across the block (flat-clock) | at most 100 ps | 241.1 ps | R13, c8cf408 |
+| Top's share to the tile pins / tile insertion (flat-clock) | 245 ps / 350 ps | 349 to 363 ps / 315 to 317 ps | R13, c8cf408 |
+| Stream port register window (flat-clock) | 550 to 595 ps | 468 to 643 ps | R13, c8cf408 |
+| Flat timing (flat-timing), power ratios (power-ratios) | section 13 | see runs/R13_top_signoff.rst | R13 |
+
+![Routed top](doc/images/fascia_attn_final.png)
+
+*The routed top (run R12), M4 and M5 shown: SRAM banks at the west end, the stream logic
+between them, eight tiles in two rows with the spine between. The spine, 13.7 um high,
+is the crowded region of the routing.*
 
 Closed: the specification and its review table (doc/), the reference model with its
 tests and directed cases, the full-size RTL of both levels at COLUMNS = 16 and 8, the
 self-checking testbench, coverage and mutants (in CI), the tile from RTL to GDS and its
-views at SS, TT and FF with SIGNOFF PASS, the top's scan chains (three clk_core chains
-and one pclk chain, every tile chain joined to its ports), the top's clock tree and
-routing, and the own checks for group latency, operand toggles, four-state reset and
-the tile's scan shift.
+views at SS, TT and FF with SIGNOFF PASS, the top from RTL to GDS with scan chains (three
+clk_core chains and one pclk chain, every tile chain joined to its ports) and clock tree,
+and the own checks for group latency, operand toggles, four-state reset, scan shift and
+SLVT share.
 
-Open: the top's full sign-off run and the own checks that need its final netlist (flat
-timing, flat insertion and skew, SLVT share, power ratios, the top's scan shift). The
-feed to the tile clock pins takes about 314 ps against the top's share of 245 ps, so the
-tiles' latest registers are expected beyond the 595 ps insertion limit (run R10). Four
-mutant survivors of the top's draw change no behaviour at the ports and are listed in
-runs/R03_function.rst. Open items stand in signoff/pending with their figures.
+Open: the top's sign-off misses and the flat clock targets (signoff/pending). Their
+causes are known from runs R12 and R13. The top was routed on the placed tile's abstract,
+which gives the LVS shorts; the spine between the tile rows is too crowded, which gives
+the slew misses and a clock balance that did not hold from the tree to routing; the feed
+to the tile pins is longer than the top's share; and the SRAM clock buffers stand outside
+the grid. The next pass builds the top on the routed tile's LEF, with a taller spine and
+the clock balanced on routed parasitics. Four mutant survivors of the top's draw change
+no behaviour at the ports and are listed in runs/R03_function.rst.
 
 ## Tools
 
