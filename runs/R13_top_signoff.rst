@@ -56,10 +56,19 @@ flat-clock       FAIL: insertion 691.2 ps (limit 595), block skew 241.1 ps (limi
                  top's share to the tile pins 349 to 363 ps (limit 245), skew within a
                  tile 87.6 ps with OCV both ways (limit 80; late arrivals alone 55.3 ps),
                  no stream port register inside 550 to 595 ps (468 to 643 ps)
-scan-shift-top   see the run table of the README
-flat-timing      see the run table of the README
-power-ratios     see the run table of the README
+scan-shift-top   PASS: 36 chains, 2,192 shift cycles, on the final netlists
+flat-timing      FAIL: SS met (setup +46.7 ps, hold +28.2 ps, stream ports met against
+                 the external clock at 595 ps); hold on the stream output m_axis_tvalid
+                 against the external clock at the block's own largest insertion
+                 -75.3 ps at TT and -82.2 ps at FF; setup +159.8 ps at TT and +248.8 ps
+                 at FF
+power-ratios     PASS: idle 3.03% and half-rate 51.01% of full load (3.45, 58.09 and
+                 113.89 mW of standard-cell power at SS), 99.84% of pins annotated
 ===============  ======================================================================
+
+The stream output's hold miss at TT and FF follows from the clock spread: the external
+clock there takes the block's largest insertion, which the spine's late registers set,
+while m_axis_tvalid leaves a register clocked well before them.
 
 The tile's own figures pass in the flat run: insertion from its pin 315 to 317 ps (limit
 350) and shared path 44 to 47 ps (limit 80).

@@ -30,6 +30,9 @@ R09    attn_tile    global route             -3.8      -3.8     +11.1  0        
 R09    attn_tile    detailed route           n/a       n/a      n/a    n/a       0    n/a      ed66114
 R10    fascia_attn  clock tree               +16.4     0        +10.1  n/a       n/a  n/a      f221786
 R11    attn_tile    sign-off (PASS)          +29.3     0        +5.5   0         0    5,908    3de5b38
+R12    fascia_attn  global route             -145.0    -420.9   -17.7  0         n/a  n/a      f221786
+R12    fascia_attn  detailed route           n/a       n/a      n/a    n/a       0    n/a      f221786
+R13    fascia_attn  sign-off (FAIL)          met       0        -3.7   0         n/a  n/a      c8cf408
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
 
 The records below give the cause and the decision of each run.
@@ -45,3 +48,5 @@ The records below give the cause and the decision of each run.
 - R09_tile_rebuild.rst: the tile built again on the guarded assertions, with repair under the slew limit.
 - R10_top_scan_cts.rst: the top's scan chains and clock tree, with the trials that led to it.
 - R11_tile_signoff.rst: the tile's sign-off run that passed.
+- R12_top_route.rst: the top routed, and its clock balance after routing.
+- R13_top_signoff.rst: the top's first full sign-off run and the own checks beside it.

@@ -16,8 +16,10 @@ The design is **not signed off** as a whole. The tile `attn_tile` passed the sig
 command in full (SIGNOFF PASS, run R11). The top `fascia_attn` has been taken through
 scan stitching, clock tree, routing and GDS, and its first full sign-off run (run R13)
 failed on hold at one endpoint, slew, port-register skew and clock-pin slew, IR drop,
-LVS shorts into the tiles and the tile's LEF; every other check of that run passed,
-gate-level simulation, mutants and coverage among them. The open items stand in
+LVS shorts into the tiles and the tile's LEF. Crossings and structure failed in that run
+for want of configuration entries, which are now in place and pass in runs of their own.
+The other checks that finished passed, gate-level simulation, mutants and coverage
+among them. The open items stand in
 signoff/pending with their figures. The RTL is frozen at commit 0eb08b6 (specification,
 section 12); later RTL changes need a reason from a report, a review or a failing test.
 
@@ -49,7 +51,8 @@ Targets against measured figures are listed below. Each figure names its run in
 | Skew across the block (flat-clock) | at most 100 ps | 241.1 ps | R13, c8cf408 |
 | Top's share to the tile pins / tile insertion (flat-clock) | 245 ps / 350 ps | 349 to 363 ps / 315 to 317 ps | R13, c8cf408 |
 | Stream port register window (flat-clock) | 550 to 595 ps | 468 to 643 ps | R13, c8cf408 |
-| Flat timing (flat-timing), power ratios (power-ratios) | section 13 | see runs/R13_top_signoff.rst | R13 |
+| Flat timing (flat-timing) | met at SS, TT and FF | SS met (+46.7 / +28.2 ps); hold at m_axis_tvalid -75.3 ps (TT), -82.2 ps (FF) | R13, c8cf408 |
+| Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.03% / 51.01% | R13, c8cf408 |
 
 ![Routed top](doc/images/fascia_attn_final.png)
 
@@ -62,8 +65,8 @@ tests and directed cases, the full-size RTL of both levels at COLUMNS = 16 and 8
 self-checking testbench, coverage and mutants (in CI), the tile from RTL to GDS and its
 views at SS, TT and FF with SIGNOFF PASS, the top from RTL to GDS with scan chains (three
 clk_core chains and one pclk chain, every tile chain joined to its ports) and clock tree,
-and the own checks for group latency, operand toggles, four-state reset, scan shift and
-SLVT share.
+and the own checks for group latency, operand toggles, four-state reset, scan shift,
+SLVT share and the idle and half-rate power ratios.
 
 Open: the top's sign-off misses and the flat clock targets (signoff/pending). Their
 causes are known from runs R12 and R13. The top was routed on the placed tile's abstract,
