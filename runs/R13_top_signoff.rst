@@ -10,9 +10,11 @@ project's own checks ran beside it on the run's netlists and parasitics.
 Checks
 ======
 
-Most checks passed, among them bench, gatesim (22 items, from random starts and all
-ones), coverage, mutants, equiv, rtl, routing, power, sdc, constrained, exceptions,
-corners, placement and grid. The misses are listed in the following table. Crossings
+The run took 50 minutes, most of it in DRC (234 windows). The verdict was SIGNOFF FAIL
+with 21 checks passed, among them bench, gatesim (22 items, from random starts and all
+ones), coverage, mutants, equiv, rtl, routing, drc (no violation beyond the stock
+markers), levels (the tile's run R11), power, sdc, constrained, exceptions, corners,
+placement and grid; record wrote 14 figures to runs/signoff.csv. The misses are listed in the following table. Crossings
 and structure failed in this run for want of configuration entries, and passed with
 them in runs of their own (--only crossings, --only structure), so they are not misses
 of the design.
@@ -32,6 +34,25 @@ lvs           5 shorts between top nets and the inside of four tiles
 macros        the routed tile's LEF differs from the one the top was made with in the
               obstructions of 11 layers
 ============  ==========================================================================
+
+The run's main figures are given in the following table.
+
+=========================  ==========================================
+Figure                     Value
+=========================  ==========================================
+setup slack                +37.9 ps (SS)
+hold slack                 -3.7 ps (FF, one endpoint)
+clock skew, top registers  166.3 ps
+mean clock latency         588.9 ps
+port skew                  112.0 ps
+clock pin slew             70.7 ps (TT)
+power (workload)           151.2 mW, with the tiles and the SRAMs
+IR drop                    13.8%
+utilization                83.5%
+placed cells               24,301 own, 343,313 at all levels
+mutants caught             93.3% all, 85.0% control
+DRC, router violations     0, 0
+=========================  ==========================================
 
 The LVS shorts and the LEF difference have one cause. The top was placed and routed on
 the placed tile's abstract (flow/fascia_attn/flow.mk copies the LEF beside the placed

@@ -32,7 +32,7 @@ R10    fascia_attn  clock tree               +16.4     0        +10.1  n/a      
 R11    attn_tile    sign-off (PASS)          +29.3     0        +5.5   0         0    5,908    3de5b38
 R12    fascia_attn  global route             -145.0    -420.9   -17.7  0         n/a  n/a      f221786
 R12    fascia_attn  detailed route           n/a       n/a      n/a    n/a       0    n/a      f221786
-R13    fascia_attn  sign-off (FAIL)          met       0        -3.7   0         n/a  n/a      c8cf408
+R13    fascia_attn  sign-off (FAIL)          +37.9     0        -3.7   0         0    3,546    c8cf408
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
 
 The records below give the cause and the decision of each run.

@@ -18,7 +18,7 @@ scan stitching, clock tree, routing and GDS, and its first full sign-off run (ru
 failed on hold at one endpoint, slew, port-register skew and clock-pin slew, IR drop,
 LVS shorts into the tiles and the tile's LEF. Crossings and structure failed in that run
 for want of configuration entries, which are now in place and pass in runs of their own.
-The other checks that finished passed, gate-level simulation, mutants and coverage
+The other 21 checks passed, DRC, gate-level simulation, mutants, coverage and levels
 among them. The open items stand in
 signoff/pending with their figures. The RTL is frozen at commit 0eb08b6 (specification,
 section 12); later RTL changes need a reason from a report, a review or a failing test.
@@ -44,8 +44,8 @@ Targets against measured figures are listed below. Each figure names its run in
 | SLVT share, tile / top (slvt-share) | at most 32% | 0.27% / 0.57% | R13, c8cf408 |
 | Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 and 36 chains | R13, c8cf408 |
 | Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass | 3de5b38 |
-| Top full sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir, lvs, macros | R13, c8cf408 |
-| Top hold slack, sign-off | at least 0 | -3.7 ps (FF, one endpoint); setup passes | R13, c8cf408 |
+| Top full sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir, lvs, macros (21 passed) | R13, c8cf408 |
+| Top setup / hold slack, sign-off | at least 0 | +37.9 ps (SS) / -3.7 ps (FF, one endpoint) | R13, c8cf408 |
 | Top static IR drop | at most 2.2% | 10.1% VDD, 13.8% VSS | R13, c8cf408 |
 | Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 691.2 ps | R13, c8cf408 |
 | Skew across the block (flat-clock) | at most 100 ps | 241.1 ps | R13, c8cf408 |
