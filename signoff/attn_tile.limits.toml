@@ -27,3 +27,7 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "die_area_um2"               # outline at 58% starting utilization, fixed at RTL freeze
+max = 9750

@@ -65,3 +65,7 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_row_cycles"           # FIGURE row_cycles of the sustained workload, full causal window
 max = 4400
+
+[[goal]]
+figure = "die_area_um2"               # outline at 52% flat starting utilization, fixed at RTL freeze
+max = 114400
