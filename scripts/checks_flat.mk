@@ -91,18 +91,30 @@ flat-timing:
 # ------------------------------------------------------------------
 # Flat insertion delay and skew
 # ------------------------------------------------------------------
-FLAT_BUDGET_ARGS ?= $(addprefix --block-instance ,$(FLAT_TILES)) $(addprefix --macro ,$(FLAT_MACROS)) \
-                    $(if $(FLAT_STREAM),,--no-port-registers)
+# Insertion, shared paths and the port register window are judged at
+# the slow corner, balance skew at every corner.
+FLAT_CLOCK_SLOW   ?= SS
+FLAT_CLOCK_TARGETS = $(addprefix flat-clock-,$(FLAT_CORNERS))
+FLAT_BUDGET_ARGS  ?= $(addprefix --block-instance ,$(FLAT_TILES)) $(addprefix --macro ,$(FLAT_MACROS)) \
+                     $(if $(FLAT_STREAM),,--no-port-registers)
 
-flat-clock:
+.PHONY: $(FLAT_CLOCK_TARGETS)
+
+# one session a corner, which make -j can run side by side
+$(FLAT_CLOCK_TARGETS): flat-clock-%:
 	@mkdir -p $(FLAT_OUT)
-	@rm -f $(FLAT_OUT)/clock_tree_SS.tsv $(FLAT_OUT)/port_registers_SS.tsv
-	@echo "flat clock SS: log $(FLAT_OUT)/clock_SS.log"
-	@$(call flat_session,SS) $(FLAT_STA) scripts/flat/flat_clock.tcl > $(FLAT_OUT)/clock_SS.log 2>&1 \
-	  || { grep -h '^Error' $(FLAT_OUT)/clock_SS.log; echo "flat clock: FAIL"; exit 1; }
-	@$(FLAT_PYTHON) -B scripts/flat/clock_budget.py --tree $(FLAT_OUT)/clock_tree_SS.tsv \
-	  --port-registers $(FLAT_OUT)/port_registers_SS.tsv $(FLAT_BUDGET_ARGS) $(FLAT_CLOCK_LIMITS) \
-	  --report $(FLAT_OUT)/clock_budget.rpt
+	@rm -f $(FLAT_OUT)/clock_tree_$*.tsv $(FLAT_OUT)/port_registers_$*.tsv $(FLAT_OUT)/clock_skew_$*.rpt
+	@echo "flat clock $*: log $(FLAT_OUT)/clock_$*.log"
+	@$(call flat_session,$*) $(if $(filter $(FLAT_CLOCK_SLOW),$*),,FLAT_STREAM_PORTS=none) \
+	  $(FLAT_STA) scripts/flat/flat_clock.tcl > $(FLAT_OUT)/clock_$*.log 2>&1 \
+	  || { grep -h '^Error' $(FLAT_OUT)/clock_$*.log; echo "flat clock $*: FAIL"; exit 1; }
+
+flat-clock: $(FLAT_CLOCK_TARGETS)
+	@$(FLAT_PYTHON) -B scripts/flat/clock_budget.py \
+	  $(foreach corner,$(FLAT_CORNERS),--tree $(corner)=$(FLAT_OUT)/clock_tree_$(corner).tsv \
+	    --timer-skew $(corner)=$(FLAT_OUT)/clock_skew_$(corner).rpt) \
+	  --slow-corner $(FLAT_CLOCK_SLOW) --port-registers $(FLAT_OUT)/port_registers_$(FLAT_CLOCK_SLOW).tsv \
+	  $(FLAT_BUDGET_ARGS) $(FLAT_CLOCK_LIMITS) --report $(FLAT_OUT)/clock_budget.rpt
 
 # ------------------------------------------------------------------
 # SLVT share
@@ -166,17 +178,17 @@ flat-selftest:
 	  FLAT_TOP_NETLIST=$(FLAT_SELFTEST)/absent.v,$(FLAT_SELFTEST)/missing_netlist,absent.v)
 	@echo "== clock budget: a clean tree passes, each pushed arrival fails its own figure"
 	$(FLAT_PYTHON) -B scripts/flat/selftest_trees.py --out $(FLAT_SELFTEST)/trees
-	$(FLAT_PYTHON) -B scripts/flat/clock_budget.py --tree $(FLAT_SELFTEST)/trees/clean.tsv \
+	$(FLAT_PYTHON) -B scripts/flat/clock_budget.py $(foreach corner,SS TT FF,--tree $(corner)=$(FLAT_SELFTEST)/trees/clean.$(corner).tsv) \
 	  --port-registers $(FLAT_SELFTEST)/trees/port_registers.tsv $(FLAT_BUDGET_ARGS) $(FLAT_CLOCK_LIMITS) \
 	  --report $(FLAT_SELFTEST)/trees/clean.rpt > $(FLAT_SELFTEST)/trees/clean.log
-	@for bad in $(FLAT_SELFTEST)/trees/bad_*.tsv; do \
-	  stem=$${bad%.tsv}; expected="$$(cat $$stem.expect)"; \
-	  if $(FLAT_PYTHON) -B scripts/flat/clock_budget.py --tree $$bad \
+	@for expect in $(FLAT_SELFTEST)/trees/bad_*.expect; do \
+	  stem=$${expect%.expect}; expected="$$(cat $$expect)"; \
+	  if $(FLAT_PYTHON) -B scripts/flat/clock_budget.py $(foreach corner,SS TT FF,--tree $(corner)=$$stem.$(corner).tsv) \
 	      --port-registers $(FLAT_SELFTEST)/trees/port_registers.tsv $(FLAT_BUDGET_ARGS) $(FLAT_CLOCK_LIMITS) \
 	      --report $$stem.rpt > $$stem.log 2>&1; then \
-	    cat $$stem.log; echo "flat-selftest: $$bad passed"; exit 1; \
+	    cat $$stem.log; echo "flat-selftest: $$stem passed"; exit 1; \
 	  fi; \
-	  grep -F "$$expected" $$stem.log | grep -q FAIL || { cat $$stem.log; echo "flat-selftest: $$bad failed otherwise"; exit 1; }; \
+	  grep -F "$$expected" $$stem.log | grep -q FAIL || { cat $$stem.log; echo "flat-selftest: $$stem failed otherwise"; exit 1; }; \
 	  echo "failed as expected: $$(grep -F "$$expected" $$stem.log | grep FAIL | head -n 1)"; \
 	done
 	@echo "== tile alone: a slow root gate fails insertion, slow cells fail setup, a missing SPEF fails"

@@ -60,6 +60,22 @@ proc flat_active_edge {pin} {
     return ""
 }
 
+# 1 for a register whose output is itself a clock, as a divider's is
+proc flat_drives_clock {pin} {
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {[$edge role] eq "Reg Clk to Q" && [sta::is_clock [$edge to_pin]]} {
+                $edges finish
+                return 1
+            }
+        }
+        $edges finish
+    }
+    return 0
+}
+
 # {pin parent} pairs of the clock network below the source, parents
 # first. Buffers, inverters and clock gates are passed; a register or
 # macro clock pin ends a branch.

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------
 # clock_budget.py
-# Flat insertion, skew and port register window
+# Flat insertion, balance skew and port register window
 # ------------------------------------------------------------------
 
 import argparse
+import re
 import sys
 
 
@@ -70,38 +71,71 @@ def read_port_registers(path):
     return registers
 
 
-def worst_skew(order, members):
-    """Largest late(a) - early(b) - common(a, b) over sinks a != b in members.
-
-    The common part of two sinks is late minus early at their last shared
-    pin, which reconvergence pessimism removal takes back."""
-    best = (float("-inf"), None, None, None)
-    summary = {}
-    for node in reversed(order):
-        if node.name in members:
-            summary[node.name] = (node.late, node.name, node.early, node.name)
-            continue
-        latest = None
-        earliest = None
-        for child in node.children:
-            if child.name not in summary:
+def read_timer_skew(path, clock):
+    """{check: (skew, launch, launch_ps, capture, capture_ps, uncertainty, crpr)} from report_clock_skew."""
+    value = r"\s*(-?\d+(?:\.\d+)?)"
+    patterns = (
+        ("clock", re.compile(r"^Clock (\S+)$")),
+        ("launch", re.compile(value + r" source latency (\S+) [\^v]$")),
+        ("capture", re.compile(value + r" target latency (\S+) [\^v]$")),
+        ("uncertainty", re.compile(value + r" clock uncertainty$")),
+        ("crpr", re.compile(value + r" CRPR$")),
+        ("rule", re.compile(r"^-+$")),
+        ("total", re.compile(value + r" (setup|hold) skew$")),
+    )
+    found = {}
+    parts = {}
+    name = None
+    with open(path) as handle:
+        for line_number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip():
                 continue
-            child_late, child_late_pin, child_early, child_early_pin = summary[child.name]
-            if latest is not None:
-                common = node.late - node.early
-                for late, late_pin, early, early_pin in (
-                        (latest[0], latest[1], child_early, child_early_pin),
-                        (child_late, child_late_pin, earliest[0], earliest[1])):
-                    skew = late - early - common
-                    if skew > best[0]:
-                        best = (skew, late_pin, early_pin, node.name)
-            if latest is None or child_late > latest[0]:
-                latest = (child_late, child_late_pin)
-            if earliest is None or child_early < earliest[0]:
-                earliest = (child_early, child_early_pin)
-        if latest is not None:
-            summary[node.name] = (latest[0], latest[1], earliest[0], earliest[1])
-    return best
+            for key, pattern in patterns:
+                match = pattern.match(line)
+                if match:
+                    break
+            else:
+                raise TreeError(f"{path}:{line_number}: unparsed line")
+            if key == "clock":
+                name = match.group(1)
+                parts = {}
+            elif key in ("launch", "capture"):
+                parts[key] = (match.group(2), float(match.group(1)))
+            elif key in ("uncertainty", "crpr"):
+                parts[key] = float(match.group(1))
+            elif key == "total":
+                if len(parts) != 4:
+                    raise TreeError(f"{path}:{line_number}: {match.group(2)} skew without its parts")
+                if name != clock:
+                    continue
+                if match.group(2) in found:
+                    raise TreeError(f"{path}:{line_number}: second {match.group(2)} skew for {clock}")
+                launch, launch_ps = parts["launch"]
+                capture, capture_ps = parts["capture"]
+                # the timer prints the capture latency negated
+                found[match.group(2)] = (float(match.group(1)), launch, launch_ps, capture, -capture_ps,
+                                         parts["uncertainty"], parts["crpr"])
+    for check in ("setup", "hold"):
+        if check not in found:
+            raise TreeError(f"{path}: no {check} skew for {clock}")
+    return found
+
+
+def corner_files(entries, option):
+    files = {}
+    for entry in entries:
+        corner, separator, path = entry.partition("=")
+        if not separator or not corner or not path:
+            raise TreeError(f"{option} {entry}: expected CORNER=PATH")
+        if corner in files:
+            raise TreeError(f"{option} {corner} given twice")
+        files[corner] = path
+    return files
+
+
+def latency(node):
+    return (node.early + node.late) / 2
 
 
 def common_point(order, members):
@@ -117,9 +151,35 @@ def common_point(order, members):
         node = below[0]
 
 
+def checked_sinks(order, path, macros, block_instances):
+    missing = [node.name for node in order if node.late is None and node.kind != "node"]
+    if missing:
+        raise TreeError(f"{path}: {len(missing)} pins without a clock arrival, for example {missing[:3]}")
+    for node in order:
+        if node.late is None and node.children:
+            raise TreeError(f"{path}: {node.name} has no clock arrival but drives the tree")
+    inverted = [node.name for node in order if node.kind == "inverted_sink"]
+    if inverted:
+        raise TreeError(f"{path}: {len(inverted)} sinks launch on the falling source edge, "
+                        f"for example {inverted[:3]}")
+    sinks = [node for node in order if node.kind == "sink"]
+    if not sinks:
+        raise TreeError(f"{path}: the clock reaches no register")
+    for node in sinks:
+        node.group = "top"
+        if node.cell in macros:
+            node.group = "sram"
+        for instance in block_instances:
+            if node.name.startswith(instance + "/"):
+                node.group = instance
+    return sinks
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--tree", required=True)
+    parser.add_argument("--tree", action="append", required=True, help="CORNER=PATH, slow corner among them")
+    parser.add_argument("--timer-skew", action="append", default=[], help="CORNER=PATH of report_clock_skew")
+    parser.add_argument("--slow-corner", default="SS")
     parser.add_argument("--port-registers", required=True)
     parser.add_argument("--block-instance", action="append", default=[])
     parser.add_argument("--macro", action="append", default=[])
@@ -135,30 +195,35 @@ def main():
                         help="a run on a block alone, which has no stream ports")
     arguments = parser.parse_args()
 
-    nodes, order = read_tree(arguments.tree)
-    source = order[0]
-    missing = [node.name for node in order if node.late is None and node.kind != "node"]
-    if missing:
-        raise TreeError(f"{len(missing)} pins without a clock arrival, for example {missing[:3]}")
-    for node in order:
-        if node.late is None and node.children:
-            raise TreeError(f"{node.name} has no clock arrival but drives the tree")
-    inverted = [node.name for node in order if node.kind == "inverted_sink"]
-    if inverted:
-        raise TreeError(f"{len(inverted)} sinks launch on the falling source edge, for example {inverted[:3]}")
-    pin_arrival = source.late
-
-    sinks = [node for node in order if node.kind == "sink"]
-    if not sinks:
-        raise TreeError("the clock reaches no register")
+    # ------------------------------------------------------------------
+    # Trees by corner
+    # ------------------------------------------------------------------
+    tree_files = corner_files(arguments.tree, "--tree")
+    skew_files = corner_files(arguments.timer_skew, "--timer-skew")
+    slow = arguments.slow_corner
+    if slow not in tree_files:
+        raise TreeError(f"no tree at the slow corner {slow}")
+    for corner in skew_files:
+        if corner not in tree_files:
+            raise TreeError(f"timer skew at {corner}, but no tree there")
+    corners = list(tree_files)
     macros = set(arguments.macro)
-    for node in sinks:
-        node.group = "top"
-        if node.cell in macros:
-            node.group = "sram"
-        for instance in arguments.block_instance:
-            if node.name.startswith(instance + "/"):
-                node.group = instance
+    orders = {}
+    sinks_by_corner = {}
+    for corner, path in tree_files.items():
+        orders[corner] = read_tree(path)[1]
+        sinks_by_corner[corner] = checked_sinks(orders[corner], path, macros, arguments.block_instance)
+    names = {node.name for node in sinks_by_corner[slow]}
+    for corner in corners:
+        other = {node.name for node in sinks_by_corner[corner]}
+        if other != names:
+            raise TreeError(f"sinks at {corner} differ from those at {slow}, "
+                            f"for example {sorted(other ^ names)[:3]}")
+
+    order = orders[slow]
+    sinks = sinks_by_corner[slow]
+    source = order[0]
+    pin_arrival = source.late
 
     lines = []
     failures = []
@@ -172,23 +237,27 @@ def main():
     def insertion(node):
         return node.late - pin_arrival
 
+    counts = []
+    for group, label in (("top", "own registers"), ("sram", "macro clock pins")):
+        count = sum(1 for node in sinks if node.group == group)
+        if count:
+            counts.append(f"{label} {count}")
+    blocks = sum(1 for node in sinks if node.group in arguments.block_instance)
+    if blocks:
+        counts.append(f"block registers {blocks}")
+    dividers = sum(1 for node in order if node.kind == "divider")
+    lines.append(f"clock {source.name}: {len(sinks)} sinks ({', '.join(counts)}), clock gates and "
+                 f"{dividers} dividers not counted, corners {' '.join(corners)}")
+
     # ------------------------------------------------------------------
-    # Whole block
+    # Insertion at the slow corner
     # ------------------------------------------------------------------
-    lines.append(f"clock {source.name}: {len(sinks)} sinks, pin arrival {pin_arrival:.1f} ps, figures from "
-                 "the pin, late with derate, skew as late minus early less the common path")
+    lines.append(f"insertion at {slow}: late arrival with derate, from the clock pin at {pin_arrival:.1f} ps")
     latest = max(sinks, key=lambda node: node.late)
     earliest = min(sinks, key=lambda node: node.late)
     judge("insertion, clock pin to any sink", insertion(latest), arguments.insertion_limit)
     lines.append(f"    latest {latest.name}, earliest {earliest.name} at {insertion(earliest):.1f} ps")
-    skew, late_pin, early_pin, point = worst_skew(order, {node.name for node in sinks})
-    judge("skew across the block", skew, arguments.skew_limit)
-    lines.append(f"    late {late_pin}, early {early_pin}, common to {point}")
-    lines.append(f"    late arrivals alone spread {latest.late - earliest.late:.1f} ps")
 
-    # ------------------------------------------------------------------
-    # Block copies
-    # ------------------------------------------------------------------
     pins = {}
     for instance in arguments.block_instance:
         members = [node for node in sinks if node.group == instance]
@@ -198,38 +267,27 @@ def main():
                    and not (node.parent or "").startswith(instance + "/")]
         entry = min(entries, key=lambda node: node.late)
         pins[instance] = entry.late
-        names = {node.name for node in members}
         lines.append(f"{instance}: {len(members)} sinks, clock pin taken at {entry.name} "
                      f"({len(entries)} loads inside)")
         judge("top's share, clock pin to block pin", entry.late - pin_arrival, arguments.top_share_limit)
         latest = max(members, key=lambda node: node.late)
         judge("insertion, block pin to any sink", latest.late - entry.late, arguments.block_insertion_limit)
         lines.append(f"    latest {latest.name}")
-        shared = common_point(order, names)
+        shared = common_point(order, {node.name for node in members})
         judge("shared path, block pin to common point", shared.late - entry.late, arguments.shared_path_limit)
         lines.append(f"    common point {shared.name} ({shared.cell})")
-        skew, late_pin, early_pin, point = worst_skew(order, names)
-        judge("skew within the block", skew, arguments.block_skew_limit)
-        lines.append(f"    late {late_pin}, early {early_pin}, common to {point}")
-        earliest = min(members, key=lambda node: node.late)
-        lines.append(f"    late arrivals alone spread {latest.late - earliest.late:.1f} ps")
     if pins:
         spread = max(pins.values()) - min(pins.values())
         lines.append(f"spread of the {len(pins)} block clock pins: {spread:.1f} ps "
                      f"(from {min(pins, key=pins.get)} to {max(pins, key=pins.get)}), reported only")
 
-    # ------------------------------------------------------------------
-    # Own sinks and macros
-    # ------------------------------------------------------------------
     for group, label in (("top", "own registers"), ("sram", "macro clock pins")):
         members = [node for node in sinks if node.group == group]
         if not members:
             lines.append(f"{label}: none")
             continue
         late = [insertion(node) for node in members]
-        skew = worst_skew(order, {node.name for node in members})[0] if len(members) > 1 else 0.0
-        lines.append(f"{label}: {len(members)} sinks, insertion {min(late):.1f} to {max(late):.1f} ps, "
-                     f"skew among them {skew:.1f} ps")
+        lines.append(f"{label}: {len(members)} sinks, insertion {min(late):.1f} to {max(late):.1f} ps")
         if group == "sram":
             for node in sorted(members, key=lambda node: node.name):
                 lines.append(f"    {node.name:<40} late {insertion(node):7.1f} ps  "
@@ -245,8 +303,8 @@ def main():
         registers = read_port_registers(arguments.port_registers)
         if not registers:
             raise TreeError("no stream port registers found")
-        # A port that reaches a clock gate enable is captured by the gate,
-        # so the gate's clock pin counts as a port register too.
+        # A port that reaches a clock gate enable ends at the gate, whose
+        # clock pin stands in the tree as an inner node.
         by_instance = {}
         gates = set()
         for node in order[1:]:
@@ -258,25 +316,79 @@ def main():
                 gates.add(instance)
         outside = []
         values = []
+        gate_lines = []
         for instance in sorted(registers):
             if instance not in by_instance:
                 raise TreeError(f"port register {instance} is not clocked by {source.name}")
             value = insertion(by_instance[instance])
-            values.append(value)
             if instance in gates:
-                lines.append(f"    clock gate {instance} captures a port, clock pin at {value:.1f} ps")
+                gate_lines.append(f"    clock gate {instance} samples a port, clock pin at {value:.1f} ps")
+                continue
+            values.append(value)
             if not low <= value <= high:
                 outside.append((value, instance))
+        if not values:
+            raise TreeError("no stream port register besides clock gates")
         verdict = "PASS" if not outside else "FAIL"
         if outside:
             failures.append("port register window")
-        lines.append(f"port register window {low:.0f} to {high:.0f} ps: {len(values)} registers, "
+        lines.append(f"port register window {low:.0f} to {high:.0f} ps at {slow}: {len(values)} registers, "
                      f"late arrival {min(values):.1f} to {max(values):.1f} ps, "
                      f"mean {sum(values) / len(values):.1f} ps, {len(outside)} outside   {verdict}")
         for value, instance in sorted(outside)[:10]:
             lines.append(f"    {instance:<52} {value:7.1f} ps")
         if len(outside) > 10:
             lines.append(f"    and {len(outside) - 10} more")
+        if gate_lines:
+            lines.append(f"  {len(gate_lines)} clock gates, reported only: a gate is not a register, and "
+                         "flat-timing times its enable against the neighbour's clock")
+            lines.extend(gate_lines)
+
+    # ------------------------------------------------------------------
+    # Balance skew at every corner
+    # ------------------------------------------------------------------
+    def balance(members):
+        largest = max(members, key=latency)
+        smallest = min(members, key=latency)
+        mean = sum(latency(node) for node in members) / len(members)
+        return latency(largest) - latency(smallest), largest, smallest, mean
+
+    for corner in corners:
+        corner_sinks = sinks_by_corner[corner]
+        lines.append(f"balance skew at {corner}: latency midway between early and late arrival, "
+                     "largest less smallest")
+        skew, largest, smallest, mean = balance(corner_sinks)
+        judge(f"skew across the block at {corner}", skew, arguments.skew_limit)
+        lines.append(f"    largest {largest.name} at {latency(largest):.1f} ps, smallest {smallest.name} "
+                     f"at {latency(smallest):.1f} ps, mean {mean:.1f} ps")
+        for instance in arguments.block_instance:
+            members = [node for node in corner_sinks if node.group == instance]
+            skew, largest, smallest, mean = balance(members)
+            judge(f"skew within {instance} at {corner}", skew, arguments.block_skew_limit)
+            lines.append(f"    largest {largest.name} at {latency(largest):.1f} ps, "
+                         f"smallest at {latency(smallest):.1f} ps, mean {mean:.1f} ps")
+        if arguments.block_instance:
+            for group, label in (("top", "own registers"), ("sram", "macro clock pins")):
+                members = [node for node in corner_sinks if node.group == group]
+                if members:
+                    skew, largest, smallest, mean = balance(members)
+                    lines.append(f"  {label}: latency {latency(smallest):.1f} to {latency(largest):.1f} ps, "
+                                 f"mean {mean:.1f} ps, reported only")
+
+    # ------------------------------------------------------------------
+    # Timer's launch to capture skew
+    # ------------------------------------------------------------------
+    lines.append("launch to capture clock skew on timed paths, as report_clock_skew gives it with derates "
+                 "and its CRPR term, less uncertainty, reported only")
+    if not skew_files:
+        lines.append("  no timer report given")
+    for corner, path in skew_files.items():
+        found = read_timer_skew(path, source.name)
+        for check in ("setup", "hold"):
+            total, launch, launch_ps, capture, capture_ps, uncertainty, crpr = found[check]
+            lines.append(f"  {corner} {check:<5} {total - uncertainty:8.1f} ps   "
+                         f"{total:.1f} ps with {uncertainty:.1f} ps uncertainty, CRPR {crpr:.1f} ps")
+            lines.append(f"    launch {launch} at {launch_ps:.1f} ps, capture {capture} at {capture_ps:.1f} ps")
 
     lines.append("flat clock: " + ("FAIL (" + ", ".join(failures) + ")" if failures else "PASS"))
     text = "\n".join(lines) + "\n"

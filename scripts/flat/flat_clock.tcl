@@ -30,7 +30,9 @@ foreach entry $tree {
     } else {
         set active [flat_active_edge $pin]
     }
-    if {$active ne ""} {
+    if {$active ne "" && [flat_drives_clock $pin]} {
+        set kind divider
+    } elseif {$active ne ""} {
         set kind [expr {$arrival ne "" && $active ne [lindex $arrival 0] ? "inverted_sink" : "sink"}]
         incr sink_count
     }
@@ -50,6 +52,7 @@ puts "flat: [llength $tree] clock pins, $sink_count sinks ([flat_elapsed] s)"
 # ------------------------------------------------------------------
 # Stream port registers
 # ------------------------------------------------------------------
+# FLAT_STREAM_PORTS=none at the corners that judge no window
 set register_file [open $out_dir/port_registers_$corner.tsv w]
 puts $register_file [join {instance side} "\t"]
 set stream_patterns [flat_setting FLAT_STREAM_PORTS]
@@ -87,6 +90,13 @@ close $register_file
 set report [open $out_dir/clock_$corner.rpt w]
 sta::redirect_string_begin
 report_clock_latency -include_internal_latency -digits 1
+puts $report [sta::redirect_string_end]
+close $report
+
+# This build's report_clock_skew fails on -clocks, so every clock is
+# written and the budget picks its own.
+set report [open $out_dir/clock_skew_$corner.rpt w]
+sta::redirect_string_begin
 report_clock_skew -setup -include_internal_latency -digits 1
 report_clock_skew -hold -include_internal_latency -digits 1
 puts $report [sta::redirect_string_end]

@@ -11,6 +11,9 @@ LATE = 1.05
 EARLY = 0.95
 PIN_ARRIVAL = 12.0
 
+# cell and wire delay against SS
+CORNERS = {"SS": 1.0, "TT": 0.75, "FF": 0.6}
+
 # nominal delays in ps
 TRUNK = 150.0
 BRANCH = 70.0
@@ -30,13 +33,13 @@ class Tree:
         self.nominal[pin] = delay + (self.nominal[parent] if parent else 0.0)
         self.rows.append([pin, parent or "", kind, cell, delay])
 
-    def write(self, path, pushed):
+    def write(self, path, pushed, scale):
         with open(path, "w") as handle:
             handle.write("pin\tparent\tkind\tcell\ttransition\tearly_ps\tlate_ps\n")
             extra = {}
             for pin, parent, kind, cell, _ in self.rows:
                 extra[pin] = extra.get(parent, 0.0) + sum(delay for name, delay in pushed if name == pin)
-                nominal = self.nominal[pin] + extra[pin]
+                nominal = (self.nominal[pin] + extra[pin]) * scale
                 early = PIN_ARRIVAL + nominal * EARLY
                 late = PIN_ARRIVAL + nominal * LATE
                 handle.write(f"{pin}\t{parent}\t{kind}\t{cell}\trise\t{early:.3f}\t{late:.3f}\n")
@@ -77,15 +80,17 @@ def build():
     return tree, registers
 
 
-# name: (pushed pins and their extra nominal delay, expected failing figure)
+# name: (pushed pins and their extra nominal delay, corners pushed,
+# expected failing figure)
 FAULTS = {
-    "window_late": ([("u_loader/s_axis_reg2/CLK", 25.0)], "port register window"),
-    "window_early": ([("u_collector/m_axis_reg1/CLK", -35.0)], "port register window"),
-    "block_insertion": ([("u_tile3/leaf1/Y", 40.0)], "insertion, block pin to any sink"),
-    "block_skew": ([("u_tile5/leaf0_reg1/CLK", -55.0)], "skew within the block"),
-    "top_share": ([("branch6/Y", 30.0)], "top's share, clock pin to block pin"),
-    "shared_path": ([("u_tile2/u_root_gate/u_icg/GCLK", 25.0)], "shared path, block pin to common point"),
-    "skew": ([("sram/Y", -60.0)], "skew across the block"),
+    "window_late": ([("u_loader/s_axis_reg2/CLK", 25.0)], "SS TT FF", "port register window"),
+    "window_early": ([("u_collector/m_axis_reg1/CLK", -35.0)], "SS TT FF", "port register window"),
+    "block_insertion": ([("u_tile3/leaf1/Y", 40.0)], "SS TT FF", "insertion, block pin to any sink"),
+    "block_skew": ([("u_tile5/leaf0_reg1/CLK", -90.0)], "SS TT FF", "skew within u_tile5 at SS"),
+    "top_share": ([("branch6/Y", 30.0)], "SS TT FF", "top's share, clock pin to block pin"),
+    "shared_path": ([("u_tile2/u_root_gate/u_icg/GCLK", 25.0)], "SS TT FF", "shared path, block pin to common point"),
+    "skew": ([("sram/Y", -90.0)], "SS TT FF", "skew across the block at SS"),
+    "skew_fast": ([("u_tile4/leaf2_reg0/CLK", -140.0)], "FF", "skew within u_tile4 at FF"),
 }
 
 
@@ -96,9 +101,12 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
 
     tree, registers = build()
-    tree.write(os.path.join(arguments.out, "clean.tsv"), [])
-    for name, (pushed, figure) in FAULTS.items():
-        tree.write(os.path.join(arguments.out, f"bad_{name}.tsv"), pushed)
+    for corner, scale in CORNERS.items():
+        tree.write(os.path.join(arguments.out, f"clean.{corner}.tsv"), [], scale)
+    for name, (pushed, corners, figure) in FAULTS.items():
+        for corner, scale in CORNERS.items():
+            tree.write(os.path.join(arguments.out, f"bad_{name}.{corner}.tsv"),
+                       pushed if corner in corners.split() else [], scale)
         with open(os.path.join(arguments.out, f"bad_{name}.expect"), "w") as handle:
             handle.write(figure + "\n")
     with open(os.path.join(arguments.out, "port_registers.tsv"), "w") as handle:
