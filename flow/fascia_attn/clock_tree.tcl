@@ -16,6 +16,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set feed_master  [$db findMaster $::env(CLOCK_FEED_BUFFER)]
+set htree_master [$db findMaster $::env(CLOCK_HTREE_BUFFER)]
 
 proc microns {value} {
   return [ord::microns_to_dbu $value]
@@ -123,7 +124,7 @@ for {set stage 1} {$stage <= $feed_stages} {incr stage} {
 }
 
 foreach {side half_x columns_of_side} [list west $west_x [lrange $column_x 0 1] east $east_x [lrange $column_x 2 3]] {
-  set half_net [trunk_buffer $block $feed_master clk_tile_$side $driver $half_x $spine_y]
+  set half_net [trunk_buffer $block $htree_master clk_tile_$side $driver $half_x $spine_y]
   foreach x $columns_of_side {
     foreach entry [dict get $columns $x] {
       [lindex $entry 0] connect $half_net

@@ -106,10 +106,14 @@ export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L
 # about 575 ps, inside the stream port registers' window of 550 to 595.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
 export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_R
-# The root, the tile feed and the H-tree buffers are SLVT: the top's
-# share of the insertion to the tile pins is 245 ps, and the RVT feed
-# took about 314 ps (run R10). Eight cells.
+# The root and the tile feed are SLVT: the RVT feed took about 314 ps
+# to the tile pins (run R10), over the top's share of 245 ps. The two
+# H-tree buffers are RVT, which puts the tile pins about 23 ps later
+# than the all-SLVT tree of run R14 (233 ps routed), so that the tiles'
+# registers (258 to 313 ps below their pins) come nearer the top's own
+# sinks and the stream port window (section 9.1 of the specification).
 export CLOCK_FEED_BUFFER      = BUFx16f_ASAP7_75t_SL
+export CLOCK_HTREE_BUFFER     = BUFx16f_ASAP7_75t_R
 export CLOCK_SRAM_BUFFER      = BUFx8_ASAP7_75t_R
 export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_STEP       = 24.5
@@ -135,12 +139,24 @@ export SETUP_SLACK_MARGIN     = 10
 # A hold margin of 15 ps at the tree left 3,096 endpoints to repair and
 # stopped at the resizer's buffer limit (RSZ-0060, 4,554 buffers); at 0
 # it was 740 endpoints and 1,192 buffers (run R14). The last picoseconds
-# are repaired on the extracted route (eco.tcl).
+# are repaired on the extracted trial route (eco.tcl).
 export HOLD_SLACK_MARGIN      = 0
 
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
+# ECO on the trial route (eco.tcl), late arrivals at SS in ps. Groups
+# that hold a stream port register keep their mean inside 556 to 580,
+# within the port window of 550 to 595; the others inside 540 to 585,
+# near the tiles' registers and under the insertion limit of 595. The
+# hold margin covers the difference between the trial route and the
+# final one.
+export ECO_PORT_WINDOW    = 556 580
+export ECO_CLOCK_WINDOW   = 540 585
+export ECO_HOLD_MARGIN    = 4
+export ECO_SLEW_MARGIN    = 0
+export ECO_CLOCK_SLEW     = 55
+
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
 export MIN_CLK_ROUTING_LAYER        = M4

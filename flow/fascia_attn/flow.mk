@@ -67,7 +67,7 @@ $(TOP_BUILT_DIR)/1_2_yosys.v: $(TILE_PLACED_DIR)/1_2_yosys.v
 
 top_built_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),TILE_VIEW_DIR=$(TOP_BUILT_DIR) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-report top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views top-report top-picture \
   top-early top-elapsed
 
 # ------------------------------------------------------------------
@@ -102,15 +102,26 @@ top-place: top-floorplan
 # The stages below restart from the previous stage's database. They ran
 # at 14 threads in run R14 (placement at 8), and the count is pinned so
 # that a rebuild repeats them.
-top-cts top-route top-final top-views: ORFS_CORES = 14
+top-cts top-route top-eco top-final top-views: ORFS_CORES = 14
 
 top-cts: $(TOP_BUILT_FILES)
 	$(call top_built_orfs,do-cts)
 	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-report REPORT_STAGE=4_cts
 
+# Routing: global route, a trial detailed route of one pass, the ECO on
+# its extracted wires (clock balance, hold and slew, then the detailed
+# route again, flow/fascia_attn/eco.tcl), and fill. top-eco restarts
+# from the trial route.
 top-route: $(TOP_BUILT_FILES)
-	$(call top_built_orfs,do-route)
+	$(call top_built_orfs,do-5_1_grt)
 	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-report REPORT_STAGE=5_1_grt
+	$(call top_built_orfs,do-5_2_route DETAILED_ROUTE_END_ITERATION=0)
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_trial.odb
+	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-eco
+
+top-eco: $(TOP_BUILT_FILES)
+	$(call top_built_orfs,run RUN_SCRIPT=flow/fascia_attn/eco.tcl RUN_LOG_NAME_STEM=5_2_eco)
+	$(call top_built_orfs,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 top-final: $(TOP_BUILT_FILES)
 	$(call top_built_orfs,do-finish)

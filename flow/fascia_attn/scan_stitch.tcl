@@ -20,6 +20,7 @@ set apb_chain    35
 set not_last     {*sync_stage0*}
 
 set buffer_master [[ord::get_db] findMaster $port_buffer]
+set keepout_y [expr {int(($::env(MACRO_ROWS_HALO_Y) + 0.5) * $dbu)}]
 if {$buffer_master eq "NULL"} {
   utl::error FLW 941 "Scan port buffer $port_buffer not found."
 }
@@ -226,6 +227,25 @@ for {set tile 0} {$tile < 8} {incr tile} {
       $pin connect $driver
     }
     set bit [expr {4 * $tile + $chain}]
+
+    # A buffer at the tile's pin in the spine drives the long way to the
+    # port: the nets of tile column 1 run down a channel without rows,
+    # where repair can put no buffer (run R14: 338 ps of slew).
+    set head [odb::dbInst_create $block $buffer_master "u_tile${tile}_scan_out_${chain}_buffer"]
+    [$head findITerm A] connect $driver
+    set driver [odb::dbNet_create $block "u_tile${tile}_scan_out_${chain}_buffered"]
+    [$head findITerm Y] connect $driver
+    set pin_box [$pin getBBox]
+    set tile_box [$inst getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    if {[$pin_box yMin] > ([$tile_box yMin] + [$tile_box yMax]) / 2} {
+      set y [expr {[$tile_box yMax] + $keepout_y}]
+    } else {
+      set y [expr {[$tile_box yMin] - $keepout_y - [[$head getMaster] getHeight]}]
+    }
+    $head setLocation $x $y
+    $head setPlacementStatus PLACED
+
     drive_port $block [find_port $block "scan_out\[$bit\]"] $driver $buffer_master $core
   }
 }
