@@ -130,8 +130,9 @@ Each SRAM adds 3 mW while active, which counts in the IR analysis. The static dr
 of 3% per rail is shared as 0.8% in the tile and 2.2% in the top. The analysis feeds the
 top at the M9 straps under the NPU's bump pads, so the NPU must supply each rail at
 those points. Any drop in the NPU's grid comes on top of the 3%. The M9 straps are
-1.6 um wide at a pitch of 43.2 um over the whole core, with further straps every
-8.64 um over each SRAM bank.
+1.6 um wide at a pitch of 10.8 um over the whole core, 40 for each rail, and every one
+of them is a supply pin that the NPU must feed (Fascia-ATTN Specification, section
+8.4.5).
 
 7 Outline, pins and layers
 ==========================
