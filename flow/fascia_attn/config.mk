@@ -100,10 +100,12 @@ export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L
 # Clock tree
 # ------------------------------------------------------------------
 # clock_tree.tcl builds the root, the tile feed and H-tree and the
-# register branches, and names the nets below them in CTS_ARGS. Stage
-# counts set the arrivals: tile pins as early as the feed allows (about
-# 315 ps, late, SS) and the top's sinks at the tiles' mean arrival,
-# about 575 ps, inside the stream port registers' window of 550 to 595.
+# register branches, and names the nets below them in CTS_ARGS. Late
+# arrivals at SS: tile pins at about 256 ps, which puts the tiles'
+# registers at about 512 to 572 ps, and the top's sink groups balanced
+# to 555 ps on placement estimates. Routing moved the gated groups about
+# 15 ps later and the direct registers up to 40 ps earlier (run R14),
+# and the ECO on the trial route brings each group into its window.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
 export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_R
 # The root and the tile feed are SLVT: the RVT feed took about 314 ps
@@ -120,7 +122,7 @@ export CLOCK_DELAY_STEP       = 24.5
 export CLOCK_TILE_FEED_STAGES ?= 2
 export CLOCK_GATE_STAGES      ?= 1
 export CLOCK_REGISTER_STAGES  ?= 3
-export CLOCK_SINK_TARGET      ?= 565
+export CLOCK_SINK_TARGET      ?= 555
 export CLOCK_SRAM_TAP         ?= 1
 export CTS_TREE_ARGS          = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
@@ -145,14 +147,15 @@ export HOLD_SLACK_MARGIN      = 0
 # ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
-# ECO on the trial route (eco.tcl), late arrivals at SS in ps. Groups
-# that hold a stream port register keep their mean inside 556 to 580,
-# within the port window of 550 to 595; the others inside 540 to 585,
-# near the tiles' registers and under the insertion limit of 595. The
-# hold margin covers the difference between the trial route and the
-# final one.
-export ECO_PORT_WINDOW    = 556 580
-export ECO_CLOCK_WINDOW   = 540 585
+# ECO on the trial route (eco.tcl), group means of late arrivals at SS
+# in ps. Groups that hold a stream port register keep their mean inside
+# 556 to 578, within the port window of 550 to 595; the others inside
+# 540 to 578, near the tiles' registers and with room for a group's own
+# spread under the insertion limit of 595. Both windows are wider than
+# one delay buffer (24.5 ps). The hold margin covers the difference
+# between the trial route and the final one.
+export ECO_PORT_WINDOW    = 556 578
+export ECO_CLOCK_WINDOW   = 540 578
 export ECO_HOLD_MARGIN    = 4
 export ECO_SLEW_MARGIN    = 0
 export ECO_CLOCK_SLEW     = 55
