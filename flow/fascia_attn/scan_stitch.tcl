@@ -20,7 +20,6 @@ set apb_chain    35
 set not_last     {*sync_stage0*}
 
 set buffer_master [[ord::get_db] findMaster $port_buffer]
-set keepout_y [expr {int(($::env(MACRO_ROWS_HALO_Y) + 0.5) * $dbu)}]
 if {$buffer_master eq "NULL"} {
   utl::error FLW 941 "Scan port buffer $port_buffer not found."
 }
@@ -237,6 +236,7 @@ for {set tile 0} {$tile < 8} {incr tile} {
     [$head findITerm Y] connect $driver
     set pin_box [$pin getBBox]
     set tile_box [$inst getBBox]
+    set keepout_y [expr {[[$inst getHalo] yMax] + $dbu / 2}]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     if {[$pin_box yMin] > ([$tile_box yMin] + [$tile_box yMax]) / 2} {
       set y [expr {[$tile_box yMax] + $keepout_y}]
