@@ -186,6 +186,58 @@ DR-20  CFG_PENDING was quoted as 1 within 35 ns of   low       CFG_PENDING is qu
        still return 0.
 =====  ============================================  ========  ========================================  ======================================  ======
 
+1.3 Changed plan: outlines and skew
+-----------------------------------
+
+The plan then fixed the outlines at RTL freeze as goals on die area, and defined skew as
+a clock-tree balance figure, each sink's latency taken midway between its early and late
+arrival, with OCV charged on every timed path less the common path. A reviewer who saw
+only the requirements and the changed plan gave DR-21 to DR-28, listed in the following
+table. Insertion, window and arrivals are late arrivals at SS.
+
+=====  ============================================  ========  ========================================  ======================================  ======
+ID     Failing case                                  Severity  Fix                                       Covered by                              Status
+=====  ============================================  ========  ========================================  ======================================  ======
+DR-21  The plan bounds the tile's insertion from     high      The stream port window is the anchor.     flat insertion delay and skew script    open
+       above only. A tile tree of 150 to 210 ps                The tile's registers lie 258 to 313 ps    (balance skew, window, insertion),
+       with its pin at 245 ps puts its registers at            below its pin (run R14), so the tile      signoff clocks
+       395 to 455 ps. Top sinks at the tiles' mean             pins are placed at about 256 ps by the
+       then miss the 550 ps port window by about               shared feed (RVT H-tree), and the top's
+       125 ps, and top sinks in the window give                sink groups are balanced into 540 to
+       148 ps of balance skew.                                 578 ps, port groups into 556 to 578 ps
+                                                               (Specification 9.1).
+DR-22  Hold between a tile and the top's registers.  medium    Hold is repaired on the extracted trial   signoff timing slack (hold at SS, TT,   open
+       The two share only the root, so about 560 ps            route by the ECO stage with a 4 ps        FF), flat timing script
+       of clock path is not common. A tile launch at           margin, after the clock groups are
+       477 ps early into a top capture at 561 ps late          balanced (Specification 9.1).
+       needs 92 ps of data delay; about 3,250
+       endpoints cross the boundary.
+DR-23  The top's tree sees the tile clock pins as    medium    The top's tree is built by script: the    flat insertion delay and skew script,   open
+       sinks of zero insertion, so balancing the tile          tile feed and H-tree are placed buffers,  signoff clocks
+       pins with the top's registers puts the tile             and the top's groups are delayed to a
+       registers 280 ps too late, or the top's                 target by delay buffers, with the tiles'
+       registers out of the window.                            registers read from the tile's own tree
+                                                               (Specification 9.1).
+DR-24  Under the midway reading, symmetric OCV       low       The skew figure is the balance spread     flat insertion delay and skew script    open
+       cancels, and no timed path joins two tiles,             only; OCV between tiles is charged only
+       so OCV on the trunk does not add to a tile's            on timed paths (Specification 9.1).
+       skew as the plan says.
+DR-25  The top's area goal leaves about 10% of the   medium    The outline is that of run R14 (429.408   signoff placement (die_area_um2 goal)   passed
+       die beyond the tile rows and the SRAM column            x 258.12 um core), with 4 um tile
+       for the spine, channels and repair.                     channels and a 17.28 um spine, fixed at
+                                                               RTL freeze (Specification 8.1).
+DR-26  The outline figures mix core and die area.    medium    The goals are die areas: tile 9,702 um2   signoff placement (die_area_um2 goal),  passed
+       9,702 um2 at 58% is a core area, and a die              die with 9,443.2 um2 of core at 57.97%,   both levels
+       with a ring around it would miss the goal.              top 113,827.6 um2 die (Specification
+                                                               8.1).
+DR-27  The top's IR run must carry the tiles'        medium    The top's IR analysis takes each tile at  signoff layout, ir                      open
+       current, 96% of the cells, through its M8 and           the power of its own run (12.31 mW), fed
+       M9 and via stacks.                                      into its M5 pins (Specification 8.4).
+DR-28  scan_en captured by a pin register in the     medium    scan_en is not registered in the tile:    scan shift simulation (scan-shift-tile, passed
+       tile would toggle the scan and test enables             it drives every SE pin and clock gate     scan-shift-top)
+       during shift.                                           test enable directly (Specification 11).
+=====  ============================================  ========  ========================================  ======================================  ======
+
 2 Checked and found sound
 =========================
 
@@ -196,4 +248,8 @@ back-pressure, the shortest group against the normalizer and the conveyor, the n
 widths, the loader rate, the SRAM read path (240 ps with derate), the broadcast across
 about 300 um in one cycle, the tile pin count against the M5 tracks of its north edge,
 the trunk delay, the stream and APB port budgets, and the half-rate power ratio of about
-57.5%.
+57.5%. The review of the changed plan found sound the split of the
+midway skew figure from OCV charged on timed paths, the stream port budgets with the
+window (about 555 ps from the input pin to its register and 610 ps for the output path),
+the tile's clk_en timing at its root gate, the die-area goal's own arithmetic, and the
+absence of any timed path from one tile to another.
