@@ -156,6 +156,7 @@ export HOLD_SLACK_MARGIN      = 0
 # between the trial route and the final one.
 export ECO_PORT_WINDOW    = 556 578
 export ECO_CLOCK_WINDOW   = 540 578
+export ECO_SETUP_MARGIN   = 5
 export ECO_HOLD_MARGIN    = 4
 export ECO_SLEW_MARGIN    = 0
 export ECO_CLOCK_SLEW     = 55

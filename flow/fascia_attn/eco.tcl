@@ -251,9 +251,11 @@ dict for {name group} $groups {
 utl::report "eco clock balance: $eco_added delay buffers added, $eco_removed removed"
 
 # ------------------------------------------------------------------
-# Hold and slew
+# Setup, hold and slew
 # ------------------------------------------------------------------
-# Hold buffers only, so that no existing cell changes its size.
+# Setup first, on the balanced tree; a resized cell may then move, and
+# its nets are routed again. Hold takes buffers only.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $eco_hold -skip_pin_swap -skip_gate_cloning -skip_size_down \
   -skip_vt_swap -skip_crit_vt_swap -verbose
 # Cells that repair resizes may move, and their nets are routed again.
