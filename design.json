@@ -39,7 +39,8 @@
       "+test=apb +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_apb +seed=7",
-      "+test=reset_both +seed=8"
+      "+test=reset_both +seed=8",
+      "+test=scale_switch +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,7 +29,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=scale_switch +seed=9"]
   },
   "spec": "doc/specification.rst",
   "model": "model/fascia_attn_model.py",

@@ -178,7 +178,7 @@ DR-19  rst_core_n during a status transfer, just     low       The core's status
        still see the request through its                       (Specification 5.1, Interface 4.5 and
        synchronizer and load the word as it                    7.3).
        changed, mixing old and new counts.
-DR-20  CFG_PENDING was quoted as 1 within 35 ns of   low       CFG_PENDING is quoted as 1 within 40 ns   fascia_attn_tb +test=reset_core,        open
+DR-20  CFG_PENDING was quoted as 1 within 35 ns of   low       CFG_PENDING is quoted as 1 within 40 ns   fascia_attn_tb +test=reset_core,        passed
        a core reset, and the handshake clearance               of the fall, and the clearance is 38.9    fascia_attn_tb +test=reset_both, at 40
        counted at 37.7 ns. Both counts left out the            ns, within the minimum reset of 40 ns     ns with an access in the first cycle
        crossing itself, up to one clk_core period,             (Specification 5.3, Interface 5.1).       after

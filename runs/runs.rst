@@ -56,3 +56,4 @@ The records below give the cause and the decision of each run.
 - R12_top_route.rst: the top routed, and its clock balance after routing.
 - R13_top_signoff.rst: the top's first full sign-off run and the own checks beside it.
 - R14_top_rebuild.rst: the top built again on the routed tile, with a taller spine, the supply pins over the banks and a faster tile feed, and its sign-off run.
+- R15_mutant_tests.rst: the mutation survivors of both levels, two new bench checks that catch the two with an effect at the ports, and the CFG_PENDING checks of DR-20.

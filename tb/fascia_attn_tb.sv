@@ -32,6 +32,9 @@ module fascia_attn_tb;
   localparam int     POLL_LIMIT         = 100;
   localparam longint STATUS_SETTLE_PS   = 400_000;
   localparam int     READY_EDGES        = 4;
+  localparam int     HELD_EDGES         = 3;
+  localparam longint PENDING_SETUP_PS   = 31_000;
+  localparam int     SETTLED_RESETS     = 6;
   localparam int     STOP_MARGIN_CYCLES = 40;
   localparam int     STOP_PASSES        = 12;
 
@@ -298,7 +301,6 @@ module fascia_attn_tb;
   longint cycle = 0;
   longint last_progress_cycle = 0;
   event   core_tick;
-  event   core_release_event;
 
   bit     core_checks_on = 0;
   bit     core_in_reset = 0;
@@ -529,6 +531,15 @@ module fascia_attn_tb;
     end
   endfunction
 
+  // The synchronizer releases the core two edges after rst_core_n rises, and
+  // the ready flop loads at the edge after that, so ready reads low at the
+  // first three edges.
+  function automatic void check_ready_held();
+    if (release_edges <= HELD_EDGES && s_axis_tready !== 1'b0)
+      report_error($sformatf("s_axis_tready high at edge %0d after rst_core_n rose, before the core reset has released",
+                             release_edges));
+  endfunction
+
   // Ready must be high while a bank is free, from the fourth edge after the
   // release on. A row keeps its bank only until its last key has been read,
   // which is before its first result beat is offered, so at most banks_held
@@ -640,6 +651,7 @@ module fascia_attn_tb;
         releasing = 1;
     end else if (core_checks_on) begin
       release_edges++;
+      check_ready_held();
       check_ready();
       check_input_handshake();
       check_output();
@@ -672,7 +684,6 @@ module fascia_attn_tb;
     if (releasing) begin
       core_in_reset = 0;
       core_release_ps = now_ps();
-      -> core_release_event;
     end
   end
 
@@ -1711,12 +1722,18 @@ module fascia_attn_tb;
         row = random_row(random_range(0, 3));
         row.needs_single_config = 1;
         queue_row(row, GAPS_LIGHT, !pause, 0);
-        @(core_release_event);
+
+        // The release is polled, because in this Verilator version a wait on a
+        // named event that fired earlier resumes at once.
+        while (core_in_reset)
+          @(core_tick);
 
         if (!pause) begin
           apb_transfer(1'b0, ADDR_STATUS, '0, data, slave_error, completed);
           if (!completed || slave_error)
             report_error("STATUS read in the first cycle after rst_core_n failed");
+          else if (data[0] !== 1'b1)
+            report_error($sformatf("STATUS reads %h in the first cycle after rst_core_n, CFG_PENDING clear", data));
           wait_config_delivered();
           hold_releases++;
         end else begin
@@ -1728,6 +1745,88 @@ module fascia_attn_tb;
         end
         queue_traffic(2);
         wait_drained(row);
+      end
+
+      // The configuration is delivered before the fall, so only the core's
+      // request can set CFG_PENDING. The first read has its access phase 40 ns
+      // after the fall at the earliest. The setup waits 31 ns rather than 30,
+      // because now_ps() drops the fraction of a nanosecond in this simulator.
+      for (int step = 0; step < SETTLED_RESETS; step++) begin
+        wait_cycles(random_range(0, 700));
+        wait_config_delivered();
+        core_reset_after(random_range(0, 20));
+        row = random_row(random_range(0, 3));
+        row.needs_single_config = 1;
+        queue_row(row, GAPS_LIGHT, 1, 0);
+
+        while (now_ps() < core_reset_fall_ps + PENDING_SETUP_PS)
+          @(posedge pclk);
+        apb_transfer(1'b0, ADDR_STATUS, '0, data, slave_error, completed);
+        if (!completed || slave_error || data[0] !== 1'b1)
+          report_error($sformatf("STATUS 40 ns after rst_core_n fell: completed %b pslverr %b data %h, expected CFG_PENDING 1",
+                                 completed, slave_error, data));
+
+        while (core_in_reset)
+          @(core_tick);
+        apb_transfer(1'b0, ADDR_STATUS, '0, data, slave_error, completed);
+        if (!completed || slave_error || data[0] !== 1'b1)
+          report_error($sformatf("STATUS after the rst_core_n release: completed %b pslverr %b data %h, expected CFG_PENDING 1",
+                                 completed, slave_error, data));
+        wait_config_delivered();
+        hold_releases++;
+        queue_traffic(2);
+        wait_drained(row);
+      end
+      finish_run();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Test: scale_switch
+    // ------------------------------------------------------------------
+
+    // At D = 1, lane 7 takes its first key one slot before the group's last,
+    // so in the last group of a row that key reaches the scale stage with the
+    // next row's scale already at the tile pins. Two rows are loaded while
+    // pclk is stopped after a core reset, so that the second starts right
+    // after the first, with a scale that the core takes while the first runs.
+    // Pixel 255 of the first row weighs two opposite values by a dot product
+    // of 1600, so its result depends strongly on the scale.
+    task run_scale_switch();
+      attn_row first_row;
+      attn_row second_row;
+      int      scales [4];
+
+      run_limit_cycles = 30_000;
+      sink_ready_percent = 100;
+      log_rows = 1;
+      scales = '{'hFFFF, 'h0031, 'h0020, 'h8000};
+
+      for (int pass = 0; pass < 2; pass++) begin
+        configure(1, scales[2 * pass]);
+        core_reset_after(random_range(0, 20));
+        pclk_paused = 1;
+
+        first_row = random_row(STYLE_UNIFORM);
+        second_row = random_row(STYLE_UNIFORM);
+        first_row.queries[PIXELS - 1] = flat_pixel(10);
+        first_row.keys[PIXELS - 2] = flat_pixel(0);
+        first_row.keys[PIXELS - 1] = flat_pixel(10);
+        first_row.values[PIXELS - 2] = flat_pixel(-100);
+        first_row.values[PIXELS - 1] = flat_pixel(100);
+        queue_row(first_row, GAPS_NONE, 0, 0);
+        queue_row(second_row, GAPS_NONE, 0, 0);
+        wait_ready(second_row);
+        wait_cycles(100);
+        if (first_row.first_output_ps != 0)
+          report_error("a row ran after rst_core_n before any configuration transfer");
+
+        pclk_paused = 0;
+        wait_config_delivered();
+        apb_write(ADDR_SCALE, scales[2 * pass + 1]);
+        wait_config_delivered();
+        if (first_row.first_output_ps != 0)
+          report_error("the first row ended before the second row's scale was delivered");
+        wait_drained(second_row);
       end
       finish_run();
     endtask
@@ -1859,10 +1958,17 @@ module fascia_attn_tb;
         repeat (APB_RESET_CYCLES)
           @(posedge pclk);
 
+        // STATUS or WINDOW in the first cycle after presetn
         presetn_next = 1'b1;
+        if (step % 2 == 1) begin
+          apb_transfer(1'b0, ADDR_STATUS, '0, data, slave_error, completed);
+          if (!completed || slave_error || data[0] !== 1'b1)
+            report_error($sformatf("STATUS in the first cycle after both resets: completed %b pslverr %b data %h, expected CFG_PENDING 1",
+                                   completed, slave_error, data));
+        end
         apb_transfer(1'b1, ADDR_WINDOW, random_range(0, 6), data, slave_error, completed);
         if (!completed || slave_error)
-          report_error("WINDOW write in the first cycle after presetn failed");
+          report_error("WINDOW write after both resets failed");
         check_register(ADDR_SCALE, RESET_SCALE, "SCALE after presetn");
         check_register(ADDR_ERRORS, 32'd0, "ERRORS after both resets");
         check_register(ADDR_ROWS, 32'd0, "ROWS after both resets");
@@ -1942,6 +2048,7 @@ module fascia_attn_tb;
       "reset_core":   tests.run_reset_core();
       "reset_apb":    tests.run_reset_apb();
       "reset_both":   tests.run_reset_both();
+      "scale_switch": tests.run_scale_switch();
       default:
         stop_run($sformatf("BENCH FAIL: unknown test %s", test_name));
     endcase
