@@ -133,8 +133,10 @@ proc eco_delay_in_front {iterm} {
 # ------------------------------------------------------------------
 # Clock pin slew
 # ------------------------------------------------------------------
-# A tree buffer whose register clock pins see more than ECO_CLOCK_SLEW at
-# SS becomes a trunk buffer. The limit is 60 ps at TT, and the extracted
+# A tree buffer whose register or clock gate pins see more than
+# ECO_CLOCK_SLEW at SS becomes a trunk buffer. Buffer inputs do not
+# count: the feed's own nets are slower by design, and a slower root
+# would move every sink. The limit is 60 ps at TT, and the extracted
 # wires give nearly the same slew at SS (run R14: 68.6 ps at TT and
 # 72.6 ps at SS at u_collector/r_wdata[21]).
 set trunk_master [$db findMaster $::env(CLOCK_TRUNK_BUFFER)]
@@ -151,7 +153,8 @@ foreach inst [$block getInsts] {
   }
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    set load [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$load isBlock] && [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$load getName]]} {
       set slew [get_property [get_pins [eco_pin_name $iterm]] slew_max]
       set worst [expr {max($worst, $slew)}]
     }
