@@ -3,7 +3,7 @@
 # Flat timing, clock tree and SLVT share checks
 # ------------------------------------------------------------------
 
-.PHONY: flat-timing flat-clock slvt-share flat-selftest flat-trial flat-tile
+.PHONY: flat-timing flat-clock clock-histogram slvt-share flat-selftest flat-trial flat-tile
 
 FLAT_PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 FLAT_LIB_DIR      ?= $(FLAT_PLATFORM_DIR)/lib/NLDM
@@ -115,6 +115,15 @@ flat-clock: $(FLAT_CLOCK_TARGETS)
 	    --timer-skew $(corner)=$(FLAT_OUT)/clock_skew_$(corner).rpt) \
 	  --slow-corner $(FLAT_CLOCK_SLOW) --port-registers $(FLAT_OUT)/port_registers_$(FLAT_CLOCK_SLOW).tsv \
 	  $(FLAT_BUDGET_ARGS) $(FLAT_CLOCK_LIMITS) --report $(FLAT_OUT)/clock_budget.rpt
+
+# Late arrivals at SS by sink group, from flat-clock's files
+FLAT_HISTOGRAM ?= $(FLAT_OUT)/clock_histogram.png
+FLAT_HISTOGRAM_TITLE ?= clock arrivals by sink group
+
+clock-histogram:
+	$(FLAT_PYTHON) -B scripts/flat/clock_histogram.py --tree $(FLAT_OUT)/clock_tree_$(FLAT_CLOCK_SLOW).tsv \
+	  --port-registers $(FLAT_OUT)/port_registers_$(FLAT_CLOCK_SLOW).tsv --out $(FLAT_HISTOGRAM) \
+	  --title '$(FLAT_HISTOGRAM_TITLE)'
 
 # ------------------------------------------------------------------
 # SLVT share
