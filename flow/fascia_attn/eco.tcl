@@ -43,6 +43,10 @@ proc eco_late {names} {
 # ------------------------------------------------------------------
 # Parasitics and constraints
 # ------------------------------------------------------------------
+# The flow's stages bar the weak cells (DONT_USE_CELLS); without that,
+# repair put HB1xp67 buffers on the tile scan outputs' 290 um nets, at
+# up to 708 ps of slew (run R16).
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
