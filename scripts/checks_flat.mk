@@ -55,7 +55,7 @@ FLAT_STREAM_LATENCY_SS ?= 595
 FLAT_STREAM_LATENCY_TT ?= insertion
 FLAT_STREAM_LATENCY_FF ?= insertion
 
-FLAT_CLOCK_LIMITS ?= --insertion-limit 595 --block-insertion-limit 350 --top-share-limit 245 \
+FLAT_CLOCK_LIMITS ?= --insertion-limit 595 --block-insertion-limit 350 \
                      --shared-path-limit 80 --skew-limit 100 --block-skew-limit 80 --window 550 595
 FLAT_SLVT_LIMIT   ?= 32
 

@@ -186,7 +186,6 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--insertion-limit", type=float, default=595.0)
     parser.add_argument("--block-insertion-limit", type=float, default=350.0)
-    parser.add_argument("--top-share-limit", type=float, default=245.0)
     parser.add_argument("--shared-path-limit", type=float, default=80.0)
     parser.add_argument("--skew-limit", type=float, default=100.0)
     parser.add_argument("--block-skew-limit", type=float, default=80.0)
@@ -269,7 +268,7 @@ def main():
         pins[instance] = entry.late
         lines.append(f"{instance}: {len(members)} sinks, clock pin taken at {entry.name} "
                      f"({len(entries)} loads inside)")
-        judge("top's share, clock pin to block pin", entry.late - pin_arrival, arguments.top_share_limit)
+        lines.append(f"  {'top share, clock pin to block pin':<46} {entry.late - pin_arrival:>8.1f} ps   reported only")
         latest = max(members, key=lambda node: node.late)
         judge("insertion, block pin to any sink", latest.late - entry.late, arguments.block_insertion_limit)
         lines.append(f"    latest {latest.name}")

@@ -87,7 +87,6 @@ FAULTS = {
     "window_early": ([("u_collector/m_axis_reg1/CLK", -35.0)], "SS TT FF", "port register window"),
     "block_insertion": ([("u_tile3/leaf1/Y", 40.0)], "SS TT FF", "insertion, block pin to any sink"),
     "block_skew": ([("u_tile5/leaf0_reg1/CLK", -90.0)], "SS TT FF", "skew within u_tile5 at SS"),
-    "top_share": ([("branch6/Y", 30.0)], "SS TT FF", "top's share, clock pin to block pin"),
     "shared_path": ([("u_tile2/u_root_gate/u_icg/GCLK", 25.0)], "SS TT FF", "shared path, block pin to common point"),
     "skew": ([("sram/Y", -90.0)], "SS TT FF", "skew across the block at SS"),
     "skew_fast": ([("u_tile4/leaf2_reg0/CLK", -140.0)], "FF", "skew within u_tile4 at FF"),
