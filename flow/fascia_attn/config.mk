@@ -109,13 +109,14 @@ export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_tree.tcl
 export CLOCK_TRUNK_BUFFER     = BUFx16f_ASAP7_75t_R
 # The root and the tile feed are SLVT: the RVT feed took about 314 ps
-# to the tile pins (run R10), over the top's share of 245 ps. The two
-# H-tree buffers are RVT, which puts the tile pins about 23 ps later
-# than the all-SLVT tree of run R14 (233 ps routed), so that the tiles'
-# registers (258 to 313 ps below their pins) come nearer the top's own
-# sinks and the stream port window (section 9.1 of the specification).
+# to the tile pins (run R10). The two H-tree buffers set the tile pins'
+# arrival: SLVT gave 233 ps routed (run R14), RVT 290 ps (run R16), which
+# put the tiles' latest registers (313 ps below their pins) over 595 ps.
+# LVT lies between, so that the tiles' registers come near the top's
+# own sinks and the stream port window (section 9.1 of the
+# specification).
 export CLOCK_FEED_BUFFER      = BUFx16f_ASAP7_75t_SL
-export CLOCK_HTREE_BUFFER     = BUFx16f_ASAP7_75t_R
+export CLOCK_HTREE_BUFFER     = BUFx16f_ASAP7_75t_L
 export CLOCK_SRAM_BUFFER      = BUFx8_ASAP7_75t_R
 export CLOCK_DELAY_BUFFER     = BUFx2_ASAP7_75t_R
 export CLOCK_DELAY_STEP       = 24.5
@@ -149,15 +150,15 @@ export HOLD_SLACK_MARGIN      = 0
 # ------------------------------------------------------------------
 # ECO on the trial route (eco.tcl), group means of late arrivals at SS
 # in ps. Groups that hold a stream port register keep their mean inside
-# 556 to 578, within the port window of 550 to 595; the others inside
+# 556 to 581, within the port window of 550 to 595; the others inside
 # 540 to 578, near the tiles' registers and with room for a group's own
 # spread under the insertion limit of 595. Both windows are wider than
-# one delay buffer (24.5 ps). The hold margin covers the difference
-# between the trial route and the final one.
-export ECO_PORT_WINDOW    = 556 578
+# one delay buffer (24.5 ps). The hold margin covers what the full route
+# after each pass moves (run R16: +4 ps repaired, -10 ps routed).
+export ECO_PORT_WINDOW    = 556 581
 export ECO_CLOCK_WINDOW   = 540 578
 export ECO_SETUP_MARGIN   = 5
-export ECO_HOLD_MARGIN    = 4
+export ECO_HOLD_MARGIN    = 10
 export ECO_SLEW_MARGIN    = 0
 export ECO_CLOCK_SLEW     = 55
 

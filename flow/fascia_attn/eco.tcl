@@ -2,8 +2,9 @@
 # eco.tcl
 # Clock balance and hold repair on the routed top
 # ------------------------------------------------------------------
-# Run through ORFS ('make run') on a trial route, one pass of the
-# detailed router (5_2_trial.odb). Parasitics come from its wires, so
+# Run through ORFS ('make run') on a routed database (ECO_INPUT): first
+# a trial route of one pass of the detailed router, then the result of
+# the first ECO pass. Parasitics come from its wires, so
 # the clock groups and hold paths are read nearly as sign-off reads
 # them. New cells are legalized with every other cell locked, and the
 # global route is updated for the nets whose pins changed. Every wire
@@ -13,7 +14,7 @@
 # over 250,000 violations on the routed top of run R14.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_trial.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -127,11 +128,29 @@ foreach inst [$block getInsts] {
 proc eco_delay_in_front {iterm} {
   set net [$iterm getNet]
   foreach other [$net getITerms] {
-    if {[$other isOutputSignal] && [string match clk_delay_* [[$other getInst] getName]]} {
+    if {[$other isOutputSignal] && [regexp {^(clk|eco)_delay_} [[$other getInst] getName]]} {
       return [$other getInst]
     }
   }
   return ""
+}
+
+# ------------------------------------------------------------------
+# Tile feed
+# ------------------------------------------------------------------
+# The H-tree buffers take the flow's cell. They share the footprint of
+# the other threshold voltages, so a database built with another one
+# (run R16: RVT, tile pins at 290 ps routed) changes only its delay.
+set htree_master [$db findMaster $::env(CLOCK_HTREE_BUFFER)]
+foreach name {clk_tile_west_buffer clk_tile_east_buffer} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 962 "The H-tree buffer $name is missing."
+  }
+  if {[$inst getMaster] ne $htree_master} {
+    utl::report "eco tile feed: $name becomes [$htree_master getName]"
+    $inst swapMaster $htree_master
+  }
 }
 
 # ------------------------------------------------------------------
@@ -194,10 +213,12 @@ foreach path_end [find_timing_paths -to [get_ports {m_axis_* s_axis_tready}] -pa
 # ------------------------------------------------------------------
 # A group that holds a stream port register keeps its mean late arrival
 # in the port window and the rest in the sink window. A group outside
-# its window gains or loses whole delay buffers at its entry. A buffer is removed only where the tree builder's
-# balance put one.
+# its window gains or loses whole delay buffers at its entry. A buffer
+# is removed only where a balance put one, at the tree or in an earlier
+# pass.
 set eco_added 0
 set eco_removed 0
+set eco_index 0
 dict for {name group} $groups {
   lassign $group entry sinks
   set at_port 0
@@ -220,9 +241,13 @@ dict for {name group} $groups {
       [expr {$at_port ? "port" : "    "}] $mean $lowest $highest $count]
   }
   while {$count > 0} {
+    # names stay unique over both passes
+    while {[$block findInst eco_delay_${eco_index}_buffer] ne "NULL"} {
+      incr eco_index
+    }
     set net [$entry getNet]
-    set buffer [odb::dbInst_create $block $delay_master eco_delay_${eco_added}_buffer]
-    set fed [odb::dbNet_create $block eco_delay_$eco_added]
+    set buffer [odb::dbInst_create $block $delay_master eco_delay_${eco_index}_buffer]
+    set fed [odb::dbNet_create $block eco_delay_$eco_index]
     $fed setSigType CLOCK
     $entry disconnect
     [$buffer findITerm A] connect $net
@@ -330,7 +355,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::e
 if {![design_is_routed]} {
   utl::error FLW 960 "The design has unrouted nets after the ECO route."
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 
 eco_extract eco_after
 dict for {name group} $groups {
