@@ -58,7 +58,7 @@ POWER_VERILATOR_FLAGS:= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-li
                          -j 2 -MAKEFLAGS "OPT_FAST=-O0" --output-split 30000 --output-split-cfuncs 3000 \
                          --top-module fascia_attn_activity -o activity -Itb
 
-.PHONY: power-ratios power-trial power-selftest power-trial-selftest power-inputs power-calibration \
+.PHONY: power-ratios power-trial power-selftest power-trial-selftest power-inputs power-calibration ir-map \
         power-calibration-selftest
 .PRECIOUS: $(POWER_OUT)/activity/%.dat $(POWER_OUT)/window/%.saif $(POWER_OUT)/sta/%.log
 
@@ -281,3 +281,33 @@ power-selftest: $(foreach run,$(POWER_RUNS),$(POWER_OUT)/sta/$(run).log) $(POWER
 	grep -q "POWER FAIL: idle: .* clk_core period 0.001111 ns in the STA" $(POWER_SELF)/period.log
 
 	@echo "POWER SELFTEST PASS: all six bad inputs failed, calibration cases as above"
+
+# ------------------------------------------------------------------
+# IR drop map
+# ------------------------------------------------------------------
+# The map of one rail from the sign-off run's voltage file. Macros are
+# single nodes there, so their outlines (the floorplan's) are painted
+# with their node's drop.
+IR_MAP_RUN      ?= build/signoff/fascia_attn.full
+IR_MAP_NET      ?= VSS
+IR_MAP_OUT      ?= build/power/ir_$(IR_MAP_NET).png
+IR_MAP_OUTLINES ?= --outline u_r0/u_ram=2.16,176.256,16.72,84 \
+                    --outline u_q0/u_ram=28.88,176.256,16.72,84 \
+                    --outline u_k0/u_ram=45.6,176.256,16.72,84 \
+                    --outline u_v0/u_ram=72.32,176.256,16.72,84 \
+                    --outline u_r1/u_ram=2.16,2.184,16.72,84 \
+                    --outline u_q1/u_ram=28.88,2.184,16.72,84 \
+                    --outline u_k1/u_ram=45.6,2.184,16.72,84 \
+                    --outline u_v1/u_ram=72.32,2.184,16.72,84 \
+                    --outline u_tile0=97.296,2.16,80.568,120.42 \
+                    --outline u_tile1=181.872,2.16,80.568,120.42 \
+                    --outline u_tile2=266.448,2.16,80.568,120.42 \
+                    --outline u_tile3=350.976,2.16,80.568,120.42 \
+                    --outline u_tile4=97.296,139.86,80.568,120.42 \
+                    --outline u_tile5=181.872,139.86,80.568,120.42 \
+                    --outline u_tile6=266.448,139.86,80.568,120.42 \
+                    --outline u_tile7=350.976,139.86,80.568,120.42
+
+ir-map:
+	@mkdir -p $(dir $(IR_MAP_OUT))
+	$(PYTHON) -B scripts/power/ir_map.py $(IR_MAP_RUN)/ir/$(IR_MAP_NET).voltage.csv $(IR_MAP_OUT) $(IR_MAP_OUTLINES)
