@@ -161,6 +161,9 @@ export ECO_SETUP_MARGIN   = 5
 export ECO_HOLD_MARGIN    = 10
 export ECO_SLEW_MARGIN    = 0
 export ECO_CLOCK_SLEW     = 55
+# the trim after the ECO (clock_trim.tcl): run R16 kept 63.5 ps at TT on
+# pclk pins that the ECO did not see at 55 ps
+export ECO_TRIM_SLEW      = 50
 
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7
