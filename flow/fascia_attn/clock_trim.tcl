@@ -168,7 +168,9 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------
 # Every clock net's driver whose register pins see more than
 # ECO_TRIM_SLEW at SS, pclk's too; the limit is 60 ps at TT, where the
-# extracted wires give nearly the same slew as at SS.
+# extracted wires give nearly the same slew as at SS. Clock gates are
+# not judged there, and their branch's buffers keep their cells, so
+# that every gated group keeps its arrival.
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
   if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
@@ -177,7 +179,7 @@ foreach inst [$block getInsts] {
   set worst 0.0
   foreach iterm [$net getITerms] {
     set load [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![$load isBlock] && [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$load getName]]} {
+    if {[$iterm isInputSignal] && ![$load isBlock] && [regexp {^(DFF|SDF|DHL|DLL)} [$load getName]]} {
       set worst [expr {max($worst, [get_property [get_pins [trim_pin_name $iterm]] slew_max])}]
     }
   }
