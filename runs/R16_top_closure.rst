@@ -4,8 +4,7 @@ R16 Top power grid, clock balance ECO
 
 The top was built again from its floorplan with the fixes that the sign-off misses of
 run R14 called for (make top-place at 8 threads, make top-cts and top-route at 14, on
-the tile of run R11). The run began at commit 3e1bf01, and the ECO stage ran at commit
-RUN_COMMIT.
+the tile of run R11), from commit 3ae96a9 on.
 
 Changes
 =======
@@ -44,8 +43,8 @@ Results
 
 The flow's reports gave the figures in the following table, late arrivals at SS in ps.
 Global route and the trial route are estimates before the ECO; pass 1 is the routed
-result of the first ECO pass (make top-route at commit 209e063 for the trial, and the ECO
-at commit 17ee894, with the fix of commit 209e063 not yet in it), before fill.
+result of the first ECO pass (make top-route at commit 3ae96a9 for the tree and the trial
+route, and make top-eco at commit 6178485), before fill.
 
 =========================  ===============  ===============  ===============  ===============
 Figure                     Tree             Global route     Trial route      Pass 1, routed

@@ -12,77 +12,79 @@ in `model/`.
 
 ## Status
 
-The design is **not signed off** as a whole. The tile `attn_tile` passed the sign-off
-command in full (SIGNOFF PASS, run R11). The top `fascia_attn` was built a second time
-(run R14) on the routed tile's abstract, with a taller spine, supply pins over the SRAM
-banks and a faster tile clock feed, and signed off in full. LVS, the tile's LEF,
-routing, DRC, gate-level simulation, crossings, structure and the other checks of run
-R13 now pass. It still misses hold on scan shift paths (-31.5 ps), slew at four pins,
-port-register skew (60.7 ps against 55.6 ps), clock-pin slew at TT and IR drop (8.5%
-against 2.2%). The open items stand in signoff/pending with their figures. The RTL is
-frozen at commit 0eb08b6 (specification, section 12); later RTL changes need a reason
-from a report, a review or a failing test.
-
-Targets against measured figures are listed below. Each figure names its run in
-`runs/` or the make target of the check, and the commit it was made from.
+The design is **not signed off** as a whole. The tile `attn_tile` passes the sign-off
+command in full (SIGNOFF PASS, run R17, on the layout of run R11 with the outline goal
+and the longer bench). The top `fascia_attn` was built again (run R16) with a power
+grid sized from a calculation, a tile clock feed anchored on the stream port window,
+and a post-route ECO stage that balances the clock groups and repairs hold on extracted
+wires. Its sign-off run passes 25 checks, IR drop (1.21% against 2.2%) and port skew
+among them, and still misses hold (-24.6 ps at FF on 28 endpoints), slew at one pin
+(324.9 ps against 320), and clock pin slew at TT on 10 pclk pins (63.5 ps against 60).
+The open items stand in signoff/pending with their figures. The RTL is frozen at
+commit 0eb08b6 (specification, section 12); later RTL changes need a reason from a
+report, a review or a failing test. The figures below name their run and commit.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R14, dc6e54c |
+| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R16, c0227a4 |
 | Group latency (latency-check) | at most 44 cycles | 31 (COLUMNS 16), 32 (COLUMNS 8) | latency-check, 3de5b38 |
 | Operand toggles on masked and invalid keys (toggles-check) | none | 0 on 64,325 masked slots each | toggles-check, 3de5b38 |
-| Coverage, lines / branches | 90% / 90% | 98.4% / 96.6% (tile run) | R11, 3de5b38 |
-| Mutants caught, all / control | 85% / 70% | top 93.3% / 85.0%, tile passed | R14, dc6e54c; R11, 3de5b38 |
-| Tile full sign-off | SIGNOFF PASS | PASS | R11, 3de5b38 |
-| Tile setup / hold slack, sign-off | at least 0 | +29.3 ps (SS) / +5.5 ps (FF) | R11, 3de5b38 |
-| Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 48.5 ps / 261.9 ps | R11, 3de5b38 |
-| Tile static IR drop | at most 0.8% | 0.24% | R11, 3de5b38 |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% (tile and top) | R17, af9c630; R16, c0227a4 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, tile 93.3% / 85.0% | R16, c0227a4; R17, af9c630 |
+| Tile full sign-off | SIGNOFF PASS | PASS | R17, af9c630 |
+| Tile setup / hold slack, sign-off | at least 0 | +29.3 ps (SS) / +5.5 ps (FF) | R17, af9c630 |
+| Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 48.5 ps / 261.9 ps | R17, af9c630 |
+| Tile static IR drop | at most 0.8% | 0.24% | R17, af9c630 |
+| Tile die area (goal) | at most 9,750 um2 | 9,702 um2 | R17, af9c630 |
 | Tile cells (synthesized) | at most 56,000 (plan 28,000) | 42,120 | R09, 0eb08b6 |
 | Tile starting utilization | 58% | 58.01% | R09, 0eb08b6 |
 | Top flat starting utilization | 52% | 52.0% | R14, dc6e54c |
+| Top die area (goal) | at most 114,400 um2 | 113,828 um2 | R16, c0227a4 |
 | Tile channels | at most 12 um | 4.0 um | R14, dc6e54c |
 | SLVT share, tile / top (slvt-share) | at most 32% | 0.27% / 0.68% | R14, dc6e54c |
 | Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains (R13) and 36 chains (R14) | R13, c8cf408; R14, dc6e54c |
 | Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass | 3de5b38 |
-| Top full sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir (23 passed; lvs and macros pass on the updated pending list) | R14, dc6e54c |
-| Top setup / hold slack, sign-off | at least 0 | +79.5 ps (SS) / -31.5 ps (FF, 201 endpoints, scan shift paths mostly) | R14, dc6e54c |
-| Top static IR drop | at most 2.2% | 5.7% VDD, 8.5% VSS | R14, dc6e54c |
-| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 597.8 ps | R14, dc6e54c |
-| Skew across the block (flat-clock) | at most 100 ps | 182.1 ps (late arrivals alone 108.3 ps) | R14, dc6e54c |
-| Top's share to the tile pins / tile insertion (flat-clock) | 245 ps / 350 ps | 232.3 to 235.0 ps / 312.5 to 313.7 ps | R14, dc6e54c |
-| Stream port register window (flat-clock) | 550 to 595 ps | 505.8 to 586.5 ps at the registers, 37 of 297 outside (three port clock gates at 422 to 447 ps) | R14, dc6e54c |
-| Flat timing (flat-timing) | met at SS, TT and FF | setup met (+48.8 ps at SS); hold -19.9 / -25.5 / -31.5 ps (SS / TT / FF, scan shift path), m_axis_tvalid against the external clock -5.7 / -13.5 / -21.9 ps | R14, dc6e54c |
+| Top full sign-off | SIGNOFF PASS | FAIL: 25 passed; open slack (hold) and electrical; clocks (slew at TT); ir and port skew pass but their stale pending rows failed | R16, c0227a4 |
+| Top setup / hold slack, sign-off | at least 0 | +22.8 ps (SS) / -24.6 ps (FF, 28 endpoints) | R16, c0227a4 |
+| Top static IR drop | at most 2.2% | 1.21% (7.6 mV) | R16, c0227a4 |
+| Top port skew / clock pin slew at TT, sign-off | 55.6 ps / 60 ps | 33.2 ps / 63.5 ps (10 pclk pins) | R16, c0227a4 |
+| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 601.6 ps (one port group) | R16, c0227a4 |
+| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 67.1 ps / 48.5 ps at SS | R16, c0227a4 |
+| Stream port register window (flat-clock) | 550 to 595 ps | 554.1 to 601.6 ps, 129 of 294 over (one group) | R16, c0227a4 |
+| Flat timing (flat-timing) | met at SS, TT and FF | setup -8.7 ps at SS (m_axis_tready against the external clock); hold -4.1 / -16.1 ps (SS / TT) | R16, c0227a4 |
 | Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.03% / 51.01% | R13, c8cf408 |
 
 ![Routed top](doc/images/fascia_attn_final.png)
 
-*The routed top (run R14), M4 and M5 shown: SRAM banks at the west end, the stream logic
+*The routed top (run R16), M4 and M5 shown: SRAM banks at the west end, the stream logic
 between them, eight tiles in two rows with the spine of 17.3 um between them.*
 
-Closed: the specification and its review table (doc/), the reference model with its
-tests and directed cases, the full-size RTL of both levels at COLUMNS = 16 and 8, the
-self-checking testbench, coverage and mutants (in CI), the tile from RTL to GDS and its
-views at SS, TT and FF with SIGNOFF PASS, the top from RTL to GDS on the routed tile's
-abstract with scan chains (three clk_core chains and one pclk chain, every tile chain
-joined to its ports) and clock tree, with LVS, DRC and routing passing and its LEF and
-Liberty views at SS, TT and FF (make top-views, written from run R14), and the own
-checks for group latency, operand toggles, four-state reset, scan shift, SLVT share and
-the idle and half-rate power ratios.
+![VSS drop](doc/images/fascia_attn_ir_vss_r16.png)
 
-Open: the top's sign-off misses and the flat clock and flat timing targets
-(signoff/pending). Hold is missed by up to 31.5 ps, almost all on scan shift paths into
-SI pins, whose clocks moved between global and detailed routing. A repair on the
-extracted route was tried and is not part of the flow, because its incremental detailed
-route did not converge (run R14). The IR drop of 8.5% comes from the grid over the banks
-and the spine, which needs denser upper straps. Four pins miss the slew limit, three of
-them on the scan outputs of tile column 1, whose nets run unbuffered down a channel
-without rows. The stream port registers spread 60.7 ps about their mean against 55.6
-ps, and the flat insertion (597.8 ps) and skew across the block (182.1 ps) are over
-their limits. The power ratios were measured on run R13 and not measured again. The top's
-mutant draw of run R14 left five survivors, with both rates passing: the spine's
-pending bit, the core reset synchronizer's first stage, a tile's rst_q and a pv slice
-gate enable, which change no behaviour at the ports, and first_acc of tile 0 stuck at
-0, which the tile's own draw of run R11 left too and which still needs a better test.
+*The VSS drop of run R16 (7.4 mV, 1.17%; VDD 1.21%), drawn by make ir-map from the
+sign-off run's voltage file. Tiles and SRAMs are single nodes of the analysis, painted
+with their node's drop. Run R14's map (8.5%) is in the specification, section 8.4.*
+
+Closed: the specification and its review tables (doc/, with the review of the changed
+plan, DR-21 to DR-28), the reference model with its tests and directed cases, the
+full-size RTL of both levels, the self-checking testbench with coverage and mutants (in
+CI), the tile from RTL to GDS with SIGNOFF PASS, the top from RTL to GDS with scan
+chains, clock tree and ECO stage, its LEF and Liberty views at SS, TT and FF (make
+top-views), the top's power grid (IR drop passes), the skew definition (a balance
+figure read as sign-off reads clock skew, established on the tile at 48.45 ps against
+sign-off's 48.45 ps), the hand-off folder (make handoff, with checksums of the power
+runs' activity), and the own checks for group latency, operand toggles, four-state
+reset, scan shift, SLVT share and the idle and half-rate power ratios.
+
+Open (signoff/pending): hold at FF on 28 endpoints, one slew pin, clock pin slew at TT on
+pclk, the flat insertion and port window (one clock group, u_collector/u_out_icg, is
+45 ps late because a delay buffer of the ECO landed microns from its gate), and flat
+timing against the external clock. Each ECO pass ends with a full detailed route on
+the updated guides, which moves the clock groups by up to 45 ps and hold by about
+14 ps, so the corrections of one pass do not survive its own route. A threshold voltage
+trim on the routed database (flow/fascia_attn/clock_trim.tcl) was added for the late
+groups and the clock slew, and has not yet been signed off. The power ratios were
+measured on run R13 and not again on run R16.
 
 ## Tools
 
@@ -107,6 +109,9 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make tile-gate top-gate` | open timing setup, illegal placement and floating supplies of the placed levels |
 | `make tile-build top-build` | each level from RTL to GDS, with its LEF and Liberty views at SS, TT and FF (build/flow/LEVEL/views); the netlist, SPEF and SDC are in the flow's results |
 | `make tile-signoff top-signoff` | the sign-off command on each level, in build/signoff/ |
+| `make top-eco top-eco2 top-trim` | the top's ECO passes and clock trim, each from the database of the step before |
+| `make clock-histogram ir-map` | clock arrivals by sink group, and the drop map of one rail, from the last flat-clock and sign-off runs |
+| `make handoff` | the hand-off folder build/handoff/fascia_attn with its manifest |
 | `make own-checks` | flat timing, flat clock, SLVT share, power ratios, latency, toggles, scan shift, four-state reset |
 | `make signoff` | both levels rebuilt, signed off and checked, in that order |
 
