@@ -65,6 +65,13 @@ between them, eight tiles in two rows with the spine of 17.3 um between them.*
 sign-off run's voltage file. Tiles and SRAMs are single nodes of the analysis, painted
 with their node's drop. Run R14's map (8.5%) is in the specification, section 8.4.*
 
+![Clock arrivals](doc/images/fascia_attn_clock_groups_r16.png)
+
+*Late clock arrivals at SS by sink group (run R16, second ECO pass), drawn by make
+clock-histogram from flat-clock's files. The lines mark the stream port window of 550
+to 595 ps. The port registers over 595 ps are the one group behind
+u_collector/u_out_icg.*
+
 Closed: the specification and its review tables (doc/, with the review of the changed
 plan, DR-21 to DR-28), the reference model with its tests and directed cases, the
 full-size RTL of both levels, the self-checking testbench with coverage and mutants (in
