@@ -83,3 +83,83 @@ minutes). A second pass was added to the flow, run on the first pass's route (ma
 top-eco2, commit bf118b7): it takes the LVT H-tree cell (a swap of footprint-equal
 cells), bars the flow's dont-use cells, aims the port groups at 556 to 581 ps and
 repairs hold with a margin of 10 ps.
+
+Second pass and sign-off
+========================
+
+The second pass swapped the two H-tree buffers to LVT, moved seven groups by one delay
+buffer each, and inserted 1,699 hold buffers to +10.0 ps on the first pass's parasitics.
+Its full route took 48 minutes and ended with 0 violations. After fill and extraction
+(make top-final) the flow's report gave the figures in the following table, late
+arrivals at SS in ps.
+
+=========================  ===============  ===============
+Figure                     Pass 1           Pass 2
+=========================  ===============  ===============
+tile clock pins            288.6 to 295.0   270.9 to 276.2
+SRAM clock pins            551.8 to 558.8   551.6 to 558.8
+top registers              530.5 to 592.7   531.3 to 601.6
+stream port registers      538.5 to 581.6   554.1 to 601.6
+hold WNS, FF               -10.0            -23.7
+=========================  ===============  ===============
+
+A delay buffer that the ECO adds is legalized with every other cell locked, and can
+land several microns from its entry: the one in front of u_collector/u_out_icg added
+69 ps at FF, and the seven groups moved by about 45 ps at SS where one step of 24.5 ps
+was planned. That group, which holds the stream output registers, came out at 598.6 ps.
+The second pass also put hold buffers on the scan_en input paths, which the flow's
+constraints leave free, so the flow's report shows -189 ps of setup on scan_en paths
+that sign-off holds constant in func mode and times at 10 ns in shift mode.
+
+The routed top was signed off in full (make top-signoff JOBS=14 SIGNOFF_ARGS=--record,
+commit c0227a4, 47 minutes). The verdict was SIGNOFF FAIL with 25 checks passed, as
+given in the following table against run R14.
+
+=========================  ==================  ==================
+Figure                     R14                 R16
+=========================  ==================  ==================
+setup slack, SS            +79.5 ps            +22.8 ps
+hold slack, FF             -31.5 ps (201)      -24.6 ps (28)
+IR drop, VDD / VSS         5.7% / 8.5%         1.21% / 1.17%
+port skew                  60.7 ps             33.2 ps
+clock skew, top            85.2 ps             63.0 ps
+clock pin slew, TT         68.6 ps (15 pins)   63.5 ps (10 pins)
+slew over the limit        4 pins              1 pin (324.9 ps)
+power (workload)           150.7 mW            150.8 mW
+placed cells, own          19,146              21,238
+mutants, all / control     93.3% / 85.0%       96.7% / 90.0%
+=========================  ==================  ==================
+
+IR drop and port skew pass; both checks failed only on their pending rows of run R14,
+which were then removed. The open misses are hold (28 endpoints at FF: the stream output
+group, and scan paths into u_feeder/g_query[0] from groups clocked earlier), one slew
+pin, and clock pin slew at TT on 10 pclk pins.
+
+Own checks
+==========
+
+On the sign-off run's netlists and parasitics, flat-clock (make -j3 flat-clock) gave a
+balance skew of 67.1 ps across the block and 48.5 ps within each tile at SS (passing),
+the tiles' registers at 530.8 to 593.0 ps and the top's at 531.3 to 601.6 ps; it failed
+on insertion (601.6 ps) and the port window (129 of 294 registers over 595 ps), all
+behind u_out_icg. Flat timing failed on setup at SS (-8.7 ps, m_axis_tready into
+u_collector/rows_count[9] against the external clock at 595 ps), on hold at SS and TT
+(-4.1 and -16.1 ps, into m_axis_tlast), and on the stream output hold at TT and FF (-5.9
+and -33.0 ps, m_axis_tdata[99] and m_axis_tvalid against the external clock, whose
+latency there is the block's own largest insertion, that of the late group). The scan
+shift simulation passed on all 36 chains.
+
+Clock trim
+==========
+
+A trim on the routed database was added after the second pass (make top-trim,
+flow/fascia_attn/clock_trim.tcl, commit 5d961ac): each group still over its window gets
+the SLVT twin of a clock cell on its path, nearest its entry first, and each clock net
+whose register pins see more than 50 ps at SS gets an SLVT driver. The cells share one
+footprint, so no wire changes. It brought u_out_icg from 598.6 to 568.2 ps and
+u_loader/u_capture_icg from 585.0 to 557.8 ps, and four other groups from 578 to 583
+ps to 553 to 556 ps. Its first version also judged clock gate pins and swapped the two
+buffers of the gate branch that drive all 32 gates (115 and 97 ps at the gates), which
+would have moved every gated group. That rule was corrected (commit 2a8e79a) and the two
+buffers were set back to RVT by a one-off script before fill, which gives the state
+that the corrected trim gives.
