@@ -105,8 +105,8 @@ hold WNS, FF               -10.0            -23.7
 
 A delay buffer that the ECO adds is legalized with every other cell locked, and can
 land several microns from its entry: the one in front of u_collector/u_out_icg added
-69 ps at FF, and the seven groups moved by about 45 ps at SS where one step of 24.5 ps
-was planned. That group, which holds the stream output registers, came out at 598.6 ps.
+69 ps at FF, and six of the seven groups moved by 43 to 47 ps at SS where one step of
+24.5 ps was planned. That group, which holds the stream output registers, came out at 598.6 ps.
 The second pass also put hold buffers on the scan_en input paths, which the flow's
 constraints leave free, so the flow's report shows -189 ps of setup on scan_en paths
 that sign-off holds constant in func mode and times at 10 ns in shift mode.
@@ -157,7 +157,7 @@ flow/fascia_attn/clock_trim.tcl, commit 5d961ac): each group still over its wind
 the SLVT twin of a clock cell on its path, nearest its entry first, and each clock net
 whose register pins see more than 50 ps at SS gets an SLVT driver. The cells share one
 footprint, so no wire changes. It brought u_out_icg from 598.6 to 568.2 ps and
-u_loader/u_capture_icg from 585.0 to 557.8 ps, and four other groups from 578 to 583
+u_loader/u_capture_icg from 585.0 to 557.8 ps, and four other groups from 578 to 582
 ps to 553 to 556 ps. Its first version also judged clock gate pins and swapped the two
 buffers of the gate branch that drive all 32 gates (115 and 97 ps at the gates), which
 would have moved every gated group. That rule was corrected (commit 2a8e79a) and the two
