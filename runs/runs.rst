@@ -38,6 +38,14 @@ R14    fascia_attn  clock tree               +28.3     0        -3.5   n/a      
 R14    fascia_attn  global route             +27.9     0        -11.6  0         n/a  n/a      dc6e54c
 R14    fascia_attn  detailed route           n/a       n/a      n/a    n/a       0    n/a      dc6e54c
 R14    fascia_attn  sign-off (FAIL)          +79.5     0        -31.5  0         0    3,162    dc6e54c
+R15    fascia_attn  bench and mutants        n/a       n/a      n/a    n/a       n/a  n/a      78322fc
+R16    fascia_attn  placement                +168.7    0        +5.5   n/a       n/a  n/a      3ae96a9
+R16    fascia_attn  clock tree               +29.6     0        -2.5   n/a       n/a  n/a      3ae96a9
+R16    fascia_attn  global route             -5.4      -5.4     -6.8   0         n/a  n/a      3ae96a9
+R16    fascia_attn  trial route, one pass    +21.1     n/a      -48.0  0         n/a  n/a      3ae96a9
+R16    fascia_attn  ECO pass 1, routed       +45.5     0        -10.0  0         0    n/a      6178485
+R16    fascia_attn  sign-off, pass 2 (FAIL)  +22.8     0        -24.6  0         0    3,336    c0227a4
+R17    attn_tile    sign-off (PASS)          +29.3     0        +5.5   0         0    5,908    af9c630
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
 
 The records below give the cause and the decision of each run.
@@ -57,3 +65,5 @@ The records below give the cause and the decision of each run.
 - R13_top_signoff.rst: the top's first full sign-off run and the own checks beside it.
 - R14_top_rebuild.rst: the top built again on the routed tile, with a taller spine, the supply pins over the banks and a faster tile feed, and its sign-off run.
 - R15_mutant_tests.rst: the mutation survivors of both levels, two new bench checks that catch the two with an effect at the ports, and the CFG_PENDING checks of DR-20.
+- R16_top_closure.rst: the top with the sized power grid, the tile feed anchored on the port window, the two ECO passes on extracted wires and the clock trim, and its sign-off run.
+- R17_tile_signoff.rst: the tile's layout of run R11 signed off again with the outline goal and the longer bench.
