@@ -90,10 +90,10 @@ DR-11  Each rise bit drove 536 selects. With its     medium    The rise is regis
        and uncertainty, which fails against 1,111              (Specification 1.1).
        ps with 60 ps of tile skew.
 DR-12  Tiles share no clock path below the root. 80  medium    The tile is built to 60 ps, and a         flat insertion delay and skew script    open
-       ps in the tile plus 5% OCV on about 245 ps              late-splitting trunk holds the tile pins  (not yet run), signoff timing, clocks
+       ps in the tile plus 5% OCV on about 245 ps              late-splitting trunk holds the tile pins  signoff timing, clocks               
        of unshared trunk gave about 104 ps of flat             within 5 ps (Specification 9.1, with the
        skew against 100 ps.                                    tile's shared path added by DR-18).
-DR-13  3 mW a macro is 2.1 W/mm2 over a bank. One    medium    2.2% top and 0.8% tile. M5 macro grid on  signoff layout, ir, at attn_tile and    open
+DR-13  3 mW a macro is 2.1 W/mm2 over a bank. One    medium    2.2% top and 0.8% tile. M5 macro grid on  signoff layout, ir, at attn_tile and    passed
        feed a bump gave 3.6% of drop, and feeds at             the SRAMs joined to M8 and M9, M9 straps  fascia_attn
        the straps under the pads 1.7%, against the             over each bank, feeds at the straps
        top's share.                                            under the pads (Specification 8.4).
@@ -103,8 +103,8 @@ R2-1   The new row's scale reached the tile pin      high      A working scale r
        the scale stage, so they were scaled with               DR-15 moves the load to the lane's first
        the new value.                                          valid key.
 R2-2   Only a maximum on the port registers' clock.  high      The stream port registers' clock arrival  flat insertion delay and skew script    open
-       The tree could clock them at 300 ps while               has a lower and an upper bound at SS,     (not yet run), flat timing script (not
-       the NPU clocks the vector unit at 595 ps,               checked after the tree, and the stream    yet run), signoff timing, clocks
+       The tree could clock them at 300 ps while               has a lower and an upper bound at SS,     flat timing script,                   
+       the NPU clocks the vector unit at 595 ps,               checked after the tree, and the stream    signoff timing, clocks          
        losing about 295 ps of hold on the result               ports are also timed against an external
        stream, and the block's checks, counted from            clock with the neighbour's fixed latency
        the registers' own mean, still passed.                  (Specification 9.2, bounds as set by
@@ -135,8 +135,8 @@ gave DR-14 to DR-20, listed in the following table.
 ID     Failing case                                  Severity  Fix                                       Covered by                              Status
 =====  ============================================  ========  ========================================  ======================================  ======
 DR-14  Port register window with its lower end read  high      Both ends are read on late arrival, as    flat insertion delay and skew script    open
-       on early arrival and its upper end on late              the insertion limit is, 550 to 595 ps     (not yet run), flat timing script (not
-       arrival. Under 5% OCV a register of nominal             (about 524 to 567 ps without derate).     yet run), signoff timing, clocks
+       on early arrival and its upper end on late              the insertion limit is, 550 to 595 ps     flat timing script,                   
+       arrival. Under 5% OCV a register of nominal             (about 524 to 567 ps without derate).     signoff timing, clocks          
        arrival x arrives at 0.95x early and 1.05x              The early arrival stays at or above
        late, so 545 ps early needs x of about 574              about 497 ps and the boundary skew at or
        ps or more, while 595 ps late allows about              below about 97 ps, with a target mean of
@@ -165,7 +165,7 @@ DR-17  D = 255, row r in its last groups, row r+1    medium    A fourth conditio
        r+1 could start and reload the row copy of              loads the row copy at its end
        window and scale under row r's last groups.             (Specification 4.2, Interface 7.1).
 DR-18  Each tile's root gate and tile trunk serve    medium    The tile's shared path (root gate and     flat insertion delay and skew script    open
-       its own sinks only, so 5% OCV on that path              tile trunk) has its own budget of 80 ps   (not yet run), signoff timing, clocks
+       its own sinks only, so 5% OCV on that path              tile trunk) has its own budget of 80 ps   signoff timing, clocks               
        of c ps acts between two tiles and the flat             of insertion, for at most 97.5 ps of
        skew is 60 + 5 + 24.5 + 0.1c ps, over 100 ps            flat skew. The tiles share only the
        for c above about 105 ps. The budget counted            top's trunk above the H-tree split, and
@@ -201,13 +201,13 @@ ID     Failing case                                  Severity  Fix              
 DR-21  The plan bounds the tile's insertion from     high      The stream port window is the anchor.     flat insertion delay and skew script    open
        above only. A tile tree of 150 to 210 ps                The tile's registers lie 258 to 313 ps    (balance skew, window, insertion),
        with its pin at 245 ps puts its registers at            below its pin (run R14), so the tile      signoff clocks
-       395 to 455 ps. Top sinks at the tiles' mean             pins are placed at about 256 ps by the
-       then miss the 550 ps port window by about               shared feed (RVT H-tree), and the top's
+       395 to 455 ps. Top sinks at the tiles' mean             pins are placed at about 272 ps by the
+       then miss the 550 ps port window by about               shared feed (LVT H-tree), and the top's
        125 ps, and top sinks in the window give                sink groups are balanced into 540 to
        148 ps of balance skew.                                 578 ps, port groups into 556 to 578 ps
                                                                (Specification 9.1).
 DR-22  Hold between a tile and the top's registers.  medium    Hold is repaired on the extracted trial   signoff timing slack (hold at SS, TT,   open
-       The two share only the root, so about 560 ps            route by the ECO stage with a 4 ps        FF), flat timing script
+       The two share only the root, so about 560 ps            route by two ECO passes with a 10 ps      FF), flat timing script
        of clock path is not common. A tile launch at           margin, after the clock groups are
        477 ps early into a top capture at 561 ps late          balanced (Specification 9.1).
        needs 92 ps of data delay; about 3,250
@@ -218,7 +218,7 @@ DR-23  The top's tree sees the tile clock pins as    medium    The top's tree is
        registers 280 ps too late, or the top's                 target by delay buffers, with the tiles'
        registers out of the window.                            registers read from the tile's own tree
                                                                (Specification 9.1).
-DR-24  Under the midway reading, symmetric OCV       low       The skew figure is the balance spread     flat insertion delay and skew script    open
+DR-24  Under the midway reading, symmetric OCV       low       The skew figure is the balance spread     flat insertion delay and skew script    passed
        cancels, and no timed path joins two tiles,             only; OCV between tiles is charged only
        so OCV on the trunk does not add to a tile's            on timed paths (Specification 9.1).
        skew as the plan says.
@@ -230,7 +230,7 @@ DR-26  The outline figures mix core and die area.    medium    The goals are die
        9,702 um2 at 58% is a core area, and a die              die with 9,443.2 um2 of core at 57.97%,   both levels
        with a ring around it would miss the goal.              top 113,827.6 um2 die (Specification
                                                                8.1).
-DR-27  The top's IR run must carry the tiles'        medium    The top's IR analysis takes each tile at  signoff layout, ir                      open
+DR-27  The top's IR run must carry the tiles'        medium    The top's IR analysis takes each tile at  signoff layout, ir                      passed
        current, 96% of the cells, through its M8 and           the power of its own run (12.31 mW), fed
        M9 and via stacks.                                      into its M5 pins (Specification 8.4).
 DR-28  scan_en captured by a pin register in the     medium    scan_en is not registered in the tile:    scan shift simulation (scan-shift-tile, passed
