@@ -21,10 +21,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/trim.spef
-read_spef $::env(OBJECTS_DIR)/trim.spef
+# The parasitics are those that the ECO extracted from this route. An
+# extraction in this session would drop the router's patches from the
+# database that it then writes: run R16's first trim did so, and
+# sign-off's routing check found 21,000 Min_Area and Corner_Spacing
+# violations.
+set trim_spef $::env(OBJECTS_DIR)/eco_after.spef
+if {![file exists $trim_spef] || [file mtime $trim_spef] < [file mtime $::env(RESULTS_DIR)/5_2_route.odb]} {
+  utl::error FLW 963 "No extraction of this route: $trim_spef is missing or older than 5_2_route.odb."
+}
+read_spef $trim_spef
 
 proc trim_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
