@@ -16,13 +16,21 @@ The design is **not signed off** as a whole. The tile `attn_tile` passes the sig
 command in full (SIGNOFF PASS, run R17, on the layout of run R11 with the outline goal
 and the longer bench). The top `fascia_attn` was built again (run R16) with a power
 grid sized from a calculation, a tile clock feed anchored on the stream port window,
-and a post-route ECO stage that balances the clock groups and repairs hold on extracted
-wires. Its sign-off run passes 25 checks, IR drop (1.21% against 2.2%) and port skew
-among them, and still misses hold (-24.6 ps at FF on 28 endpoints), slew at one pin
-(324.9 ps against 320), and clock pin slew at TT on 10 pclk pins (63.5 ps against 60).
-The open items stand in signoff/pending with their figures. The RTL is frozen at
-commit 0eb08b6 (specification, section 12); later RTL changes need a reason from a
-report, a review or a failing test. The figures below name their run and commit.
+and two post-route ECO passes that balance the clock groups and repair hold on
+extracted wires. The sign-off run of the second pass passes 25 checks, IR drop (1.21%
+against 2.2%), port skew, routing, DRC and LVS among them, and misses hold (-24.6 ps at
+FF on 28 endpoints), slew at one pin (324.9 ps against 320) and clock pin slew at TT on
+10 pclk pins (63.5 ps against 60). A threshold voltage trim of the clock on that
+database then passed the flat clock check (insertion 593.0 ps, every stream port
+register inside 550 to 595 ps, balance skew 54.9 ps) and left hold at -11.3 ps on 2
+endpoints, but the trim wrote the database after an extraction that drops the router's
+patches, so its sign-off run failed routing (21,854 Min_Area and Corner_Spacing
+markers) and LVS. The trim script is corrected (commit dd4059d), and the trimmed top is
+to be built again from the second pass. The open items stand in signoff/pending with
+their figures. The RTL is frozen at commit 0eb08b6 (specification, section 12); later
+RTL changes need a reason from a report, a review or a failing test. The figures below
+name their run and commit; "R16 trim" is the trimmed database of run R16 (commit
+2a8e79a), whose layout is not valid.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -44,13 +52,13 @@ report, a review or a failing test. The figures below name their run and commit.
 | SLVT share, tile / top (slvt-share) | at most 32% | 0.27% / 0.68% | R14, dc6e54c |
 | Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains (R13) and 36 chains (R14) | R13, c8cf408; R14, dc6e54c |
 | Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass | 3de5b38 |
-| Top full sign-off | SIGNOFF PASS | FAIL: 25 passed; open slack (hold) and electrical; clocks (slew at TT); ir and port skew pass but their stale pending rows failed | R16, c0227a4 |
-| Top setup / hold slack, sign-off | at least 0 | +22.8 ps (SS) / -24.6 ps (FF, 28 endpoints) | R16, c0227a4 |
+| Top full sign-off | SIGNOFF PASS | FAIL: 25 passed; open slack (hold) and electrical; clocks (slew at TT); ir and port skew pass but their stale pending rows failed. After the trim also routing and LVS, from the dropped patches | R16, c0227a4; R16 trim, 2a8e79a |
+| Top setup / hold slack, sign-off | at least 0 | +22.8 ps (SS) / -24.6 ps (FF, 28 endpoints); hold -11.3 ps (FF, 2 endpoints) after the trim | R16, c0227a4; R16 trim, 2a8e79a |
 | Top static IR drop | at most 2.2% | 1.21% (7.6 mV) | R16, c0227a4 |
-| Top port skew / clock pin slew at TT, sign-off | 55.6 ps / 60 ps | 33.2 ps / 63.5 ps (10 pclk pins) | R16, c0227a4 |
-| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 601.6 ps (one port group) | R16, c0227a4 |
-| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 67.1 ps / 48.5 ps at SS | R16, c0227a4 |
-| Stream port register window (flat-clock) | 550 to 595 ps | 554.1 to 601.6 ps, 129 of 294 over (one group) | R16, c0227a4 |
+| Top port skew / clock pin slew at TT, sign-off | 55.6 ps / 60 ps | 33.2 ps / 63.5 ps (10 pclk pins); 61.3 ps (7 pins) after the trim | R16, c0227a4; R16 trim, 2a8e79a |
+| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 601.6 ps (one port group); 593.0 ps after the trim | R16, c0227a4; R16 trim, 2a8e79a |
+| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 67.1 ps / 48.5 ps at SS; 54.9 / 59.2 / 81.1 ps across the block at SS / TT / FF after the trim | R16, c0227a4; R16 trim, 2a8e79a |
+| Stream port register window (flat-clock) | 550 to 595 ps | 554.1 to 601.6 ps, 129 of 294 over (one group); 554.1 to 579.0 ps, none outside, after the trim | R16, c0227a4; R16 trim, 2a8e79a |
 | Flat timing (flat-timing) | met at SS, TT and FF | setup -8.7 ps at SS (m_axis_tready against the external clock); hold -4.1 / -16.1 ps (SS / TT) | R16, c0227a4 |
 | Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.03% / 51.01% | R13, c8cf408 |
 
@@ -83,15 +91,14 @@ sign-off's 48.45 ps), the hand-off folder (make handoff, with checksums of the p
 runs' activity), and the own checks for group latency, operand toggles, four-state
 reset, scan shift, SLVT share and the idle and half-rate power ratios.
 
-Open (signoff/pending): hold at FF on 28 endpoints, one slew pin, clock pin slew at TT on
-pclk, the flat insertion and port window (one clock group, u_collector/u_out_icg, is
-45 ps late because a delay buffer of the ECO landed microns from its gate), and flat
-timing against the external clock. Each ECO pass ends with a full detailed route on
-the updated guides, which moves the clock groups by up to 45 ps and hold by about
-14 ps, so the corrections of one pass do not survive its own route. A threshold voltage
-trim on the routed database (flow/fascia_attn/clock_trim.tcl) was added for the late
-groups and the clock slew, and has not yet been signed off. The power ratios were
-measured on run R13 and not again on run R16.
+Open (signoff/pending): hold at FF, one slew pin, clock pin slew at TT on pclk, flat
+timing against the external clock, and the trimmed database's routing and LVS. Each
+ECO pass ends with a full detailed route on the updated guides, which moves the clock
+groups by up to 45 ps and hold by about 14 ps, and a delay buffer of the ECO can land
+microns from its gate, so the corrections of one pass do not survive its own route.
+The threshold voltage trim on the routed database, which changes no wire, closed the
+flat clock targets. It must be run again from a second-pass database with the
+corrected script. The power ratios were measured on run R13 and not again on run R16.
 
 ## Tools
 
