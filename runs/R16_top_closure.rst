@@ -163,3 +163,23 @@ buffers of the gate branch that drive all 32 gates (115 and 97 ps at the gates),
 would have moved every gated group. That rule was corrected (commit 2a8e79a) and the two
 buffers were set back to RVT by a one-off script before fill, which gives the state
 that the corrected trim gives.
+
+The trimmed database was finished (make top-final top-views) and signed off in full
+(make top-signoff JOBS=14 SIGNOFF_ARGS=--record, commit 2fb6f2c). Hold at FF rose to
+-11.3 ps on 2 endpoints (u_collector/fetched into the SI pin of m_axis_tlast), clock
+pin slew at TT fell to 61.3 ps on 7 pclk pins, and the one slew pin stayed at 324.9 ps.
+Flat-clock passed at every figure: insertion 593.0 ps (the tiles' latest registers),
+stream port registers at 554.1 to 579.0 ps with none outside the window, and balance
+skew 54.9, 59.2 and 81.1 ps across the block at SS, TT and FF, 48.5, 41.9 and 38.2 ps
+within each tile.
+
+The trim had extracted the route in its own session and written the database after
+that. OpenROAD's extraction drops the detailed router's patch wires, so the written
+database lacks them: sign-off's routing check found 21,854 markers (Min_Area on M2 to
+M6 and Corner_Spacing on M2 to M6), and LVS found 8 wires of the database missing from
+the GDS. That layout is not valid. The trim now reads the parasitics that the ECO
+extracted after writing its own database (commit dd4059d), and the trim has to run
+again from a second-pass database, which the run did not keep.
+
+Not run on this database: the power ratios (run R13's figures stand), the four-state
+and latency checks (RTL only, unchanged since commit 3de5b38).
