@@ -59,7 +59,7 @@ name their run and commit; "R16 trim" is the trimmed database of run R16 (commit
 | Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 601.6 ps (one port group); 593.0 ps after the trim | R16, c0227a4; R16 trim, 2a8e79a |
 | Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 67.1 ps / 48.5 ps at SS; 54.9 / 59.2 / 81.1 ps across the block at SS / TT / FF after the trim | R16, c0227a4; R16 trim, 2a8e79a |
 | Stream port register window (flat-clock) | 550 to 595 ps | 554.1 to 601.6 ps, 129 of 294 over (one group); 554.1 to 579.0 ps, none outside, after the trim | R16, c0227a4; R16 trim, 2a8e79a |
-| Flat timing (flat-timing) | met at SS, TT and FF | setup -8.7 ps at SS (m_axis_tready against the external clock); hold -4.1 / -16.1 ps (SS / TT) | R16, c0227a4 |
+| Flat timing (flat-timing) | met at SS, TT and FF | setup -8.7 ps at SS (m_axis_tready against the external clock); hold -4.1 / -16.1 ps (SS / TT); after the trim hold +1.0 ps at SS and stream output hold -23.7 ps at TT (m_axis_tdata against the external clock) | R16, c0227a4; R16 trim, 2a8e79a |
 | Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.03% / 51.01% | R13, c8cf408 |
 
 ![Routed top](doc/images/fascia_attn_final.png)
