@@ -176,8 +176,14 @@ within each tile.
 The trim had extracted the route in its own session and written the database after
 that. OpenROAD's extraction drops the detailed router's patch wires, so the written
 database lacks them: sign-off's routing check found 21,854 markers (Min_Area on M2 to
-M6 and Corner_Spacing on M2 to M6), and LVS found 8 wires of the database missing from
-the GDS. That layout is not valid. The trim now reads the parasitics that the ECO
+M6 and Corner_Spacing on M2 to M6), DRC found corner spacing markers on M2 and M3 (137
+and 1,271), and DRC and LVS found 8 wires of the database missing from the GDS. The
+verdict was SIGNOFF FAIL with 23 checks passed. That layout is not valid, and the
+figures that runs/signoff.csv recorded from it (setup +27.0 ps, hold -11.3 ps) are its
+timing on the extracted wires, not a valid layout's. Flat timing on it failed stream
+input setup at SS (-8.7 ps, unchanged) and stream output hold at TT and FF (-23.7 and
+-40.7 ps), since the trim moved the output group earlier against the external clock,
+whose latency there is the block's own largest insertion; hold passed at SS (+1.0 ps). The trim now reads the parasitics that the ECO
 extracted after writing its own database (commit dd4059d), and the trim has to run
 again from a second-pass database, which the run did not keep.
 

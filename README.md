@@ -25,7 +25,7 @@ database then passed the flat clock check (insertion 593.0 ps, every stream port
 register inside 550 to 595 ps, balance skew 54.9 ps) and left hold at -11.3 ps on 2
 endpoints, but the trim wrote the database after an extraction that drops the router's
 patches, so its sign-off run failed routing (21,854 Min_Area and Corner_Spacing
-markers) and LVS. The trim script is corrected (commit dd4059d), and the trimmed top is
+markers), DRC and LVS. The trim script is corrected (commit dd4059d), and the trimmed top is
 to be built again from the second pass. The open items stand in signoff/pending with
 their figures. The RTL is frozen at commit 0eb08b6 (specification, section 12); later
 RTL changes need a reason from a report, a review or a failing test. The figures below
@@ -52,14 +52,14 @@ name their run and commit; "R16 trim" is the trimmed database of run R16 (commit
 | SLVT share, tile / top (slvt-share) | at most 32% | 0.27% / 0.68% | R14, dc6e54c |
 | Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains (R13) and 36 chains (R14) | R13, c8cf408; R14, dc6e54c |
 | Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass | 3de5b38 |
-| Top full sign-off | SIGNOFF PASS | FAIL: 25 passed; open slack (hold) and electrical; clocks (slew at TT); ir and port skew pass but their stale pending rows failed. After the trim also routing and LVS, from the dropped patches | R16, c0227a4; R16 trim, 2a8e79a |
+| Top full sign-off | SIGNOFF PASS | FAIL: 25 passed; open slack (hold) and electrical; clocks (slew at TT); ir and port skew pass but their stale pending rows failed. After the trim also routing, DRC and LVS, from the dropped patches (23 passed) | R16, c0227a4; R16 trim, 2a8e79a |
 | Top setup / hold slack, sign-off | at least 0 | +22.8 ps (SS) / -24.6 ps (FF, 28 endpoints); hold -11.3 ps (FF, 2 endpoints) after the trim | R16, c0227a4; R16 trim, 2a8e79a |
 | Top static IR drop | at most 2.2% | 1.21% (7.6 mV) | R16, c0227a4 |
 | Top port skew / clock pin slew at TT, sign-off | 55.6 ps / 60 ps | 33.2 ps / 63.5 ps (10 pclk pins); 61.3 ps (7 pins) after the trim | R16, c0227a4; R16 trim, 2a8e79a |
 | Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 601.6 ps (one port group); 593.0 ps after the trim | R16, c0227a4; R16 trim, 2a8e79a |
 | Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 67.1 ps / 48.5 ps at SS; 54.9 / 59.2 / 81.1 ps across the block at SS / TT / FF after the trim | R16, c0227a4; R16 trim, 2a8e79a |
 | Stream port register window (flat-clock) | 550 to 595 ps | 554.1 to 601.6 ps, 129 of 294 over (one group); 554.1 to 579.0 ps, none outside, after the trim | R16, c0227a4; R16 trim, 2a8e79a |
-| Flat timing (flat-timing) | met at SS, TT and FF | setup -8.7 ps at SS (m_axis_tready against the external clock); hold -4.1 / -16.1 ps (SS / TT); after the trim hold +1.0 ps at SS and stream output hold -23.7 ps at TT (m_axis_tdata against the external clock) | R16, c0227a4; R16 trim, 2a8e79a |
+| Flat timing (flat-timing) | met at SS, TT and FF | setup -8.7 ps at SS (m_axis_tready against the external clock); hold -4.1 / -16.1 ps (SS / TT); after the trim hold +1.0 ps at SS and stream output hold -23.7 / -40.7 ps at TT / FF (m_axis_tdata against the external clock) | R16, c0227a4; R16 trim, 2a8e79a |
 | Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.03% / 51.01% | R13, c8cf408 |
 
 ![Routed top](doc/images/fascia_attn_final.png)
