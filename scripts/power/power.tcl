@@ -57,4 +57,17 @@ report_activity_annotation
 # Power
 puts "POWER SECTION power"
 report_power -digits 6
+
+# Tiles and top
+# A tile is a hierarchical instance, so its row sums every leaf cell inside
+# it. The top's own cells are listed one by one without the SRAM macros, so
+# that the two parts can be checked against the design total.
+puts "POWER SECTION tiles"
+report_power -instances $tiles -digits 6
+set top_cells [get_cells -filter "is_hierarchical == 0 && is_memory == 0 && is_macro == 0" *]
+puts "POWER SECTION top"
+puts "POWER TOP CELLS [llength $top_cells]"
+if {[llength $top_cells] > 0} {
+  report_power -instances $top_cells -digits 6
+}
 puts "POWER SECTION end"

@@ -5,12 +5,20 @@
 # ------------------------------------------------------------------
 
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
 
 RUNS = ("idle", "halfrate", "workload")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+TILES = tuple(f"u_tile{index}" for index in range(8))
+# The STA adds up cell powers in single precision, and over 400k cells its
+# leakage total falls up to 0.2% short of the sum of its group rows or of
+# its instance rows, so the split is held to the total at 1%.
+SPLIT_TOLERANCE = 1e-2
+INSTANCE_ROW = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
+INSTANCE_HEADER = re.compile(r"^\s*(Internal\s+Switching\s+Leakage\s+Total|(Power\s+){4}\(Watts\)|-+)\s*$")
 
 
 def section(text, name):
@@ -30,6 +38,41 @@ def read_power(text):
     if missing:
         raise ValueError(f"power groups missing: {missing}")
     return rows
+
+
+# Rows of report_power -instances
+def read_instances(text, name):
+    rows = {}
+    for line in section(text, name).splitlines():
+        if not line.strip() or INSTANCE_HEADER.match(line) or line.startswith("POWER TOP CELLS"):
+            continue
+        match = INSTANCE_ROW.match(line)
+        if not match:
+            raise ValueError(f"unparsed line in {name} section: {line.strip()!r}")
+        try:
+            values = [float(value) for value in match.group(1, 2, 3, 4)]
+        except ValueError:
+            raise ValueError(f"unparsed line in {name} section: {line.strip()!r}") from None
+        if not all(math.isfinite(value) and value >= 0.0 for value in values):
+            raise ValueError(f"bad power in {name} section: {line.strip()!r}")
+        if match.group(5) in rows:
+            raise ValueError(f"{match.group(5)} twice in {name} section")
+        rows[match.group(5)] = values
+    return rows
+
+
+def read_split(text):
+    tiles = read_instances(text, "tiles")
+    if sorted(tiles) != sorted(TILES):
+        raise ValueError(f"tile rows {sorted(tiles)}, expected {list(TILES)}")
+    count = re.search(r"^POWER TOP CELLS (\d+)$", section(text, "top"), re.M)
+    if not count:
+        raise ValueError("no top cell count")
+    top = read_instances(text, "top")
+    if len(top) != int(count.group(1)):
+        raise ValueError(f"{len(top)} top cell rows, {count.group(1)} top cells")
+    return ([sum(row[index] for row in tiles.values()) for index in range(3)],
+            [sum(row[index] for row in top.values()) for index in range(3)], len(top))
 
 
 def read_activity(text):
@@ -138,7 +181,29 @@ def main():
         results[run] = {"power": power, "raw": raw, "cells": cells, "standard": standard, "coverage": coverage, "annotated": annotated,
                         "pins": pins, "unannotated": unannotated, "partial": partial,
                         "sim": seconds(args.folder / "activity" / f"{run}.time"),
-                        "sta": seconds(args.folder / "sta" / f"{run}.time")}
+                        "sta": seconds(args.folder / "sta" / f"{run}.time"), "split": None}
+
+        # Split by group and by tile
+        try:
+            tiles, top, top_count = read_split(text)
+        except ValueError as error:
+            failures.append(f"{run}: {log} unreadable, {error}")
+            continue
+        dynamic = {group: power[group][0] * factor + power[group][1] for group in ("Clock", "Sequential", "Combinational")}
+        leakage = sum(power[group][2] for group in ("Clock", "Sequential", "Combinational"))
+        groups = [dynamic["Clock"], dynamic["Sequential"], dynamic["Combinational"], leakage]
+        places = [tiles[0] * factor + tiles[1] + tiles[2], top[0] * factor + top[1] + top[2]]
+        scale = abs(raw[0]) + abs(raw[1]) + abs(raw[2])
+        if not all(math.isfinite(value) for value in groups + places):
+            failures.append(f"{run}: power split is not a number")
+            continue
+        if abs(sum(groups) - standard) > SPLIT_TOLERANCE * abs(standard):
+            failures.append(f"{run}: groups add up to {1e3 * sum(groups):.3f} mW, cells {1e3 * standard:.3f} mW")
+        for index, kind in enumerate(("internal", "switching", "leakage")):
+            if abs(tiles[index] + top[index] - raw[index]) > SPLIT_TOLERANCE * scale:
+                failures.append(f"{run}: tile and top {kind} add up to {1e3 * (tiles[index] + top[index]):.3f} mW,"
+                                f" cells {1e3 * raw[index]:.3f} mW")
+        results[run]["split"] = {"groups": groups, "places": places, "top_count": top_count}
 
     # Ratios
     lines = ["Standard-cell power at SS, 0.63 V, 100 C", "",
@@ -172,6 +237,26 @@ def main():
     else:
         failures.append("no workload reference power")
     lines.append("")
+
+    # Split tables
+    lines.extend(["Split of the standard-cell power, as shares of the cells column above. Clock, sequential and",
+                  "combinational cells are given with their internal and switching power, and the leakage of all",
+                  "three is given apart. Tile cells are those inside u_tile0 to u_tile7, and top cells are the",
+                  "top's own cells without the SRAM. The STA adds up its totals in single precision, so the parts",
+                  "can exceed 100% by about 0.2%.", ""])
+    for run, result in results.items():
+        split = result["split"]
+        if split is None:
+            continue
+        labels = ["clock", "sequential", "combinational", "leakage", "tile cells",
+                  f"top cells ({split['top_count']})"]
+        lines.append(f"{run:<24}{'mW':>10}{'share':>10}")
+        for index, (label, value) in enumerate(zip(labels, split["groups"] + split["places"])):
+            if index == 4:
+                lines.append(f"{'':<24}{'':->20}")
+            share = value / result["standard"] if result["standard"] > 0.0 else float("nan")
+            lines.append(f"  {label:<22}{1e3 * value:>10.3f}{100 * share:>9.2f}%")
+        lines.append("")
     lines.extend(f"POWER FAIL: {failure}" for failure in failures)
     lines.append("POWER RATIOS " + ("FAIL" if failures else "PASS"))
     report = "\n".join(lines) + "\n"
