@@ -2,7 +2,8 @@
 # clock_trim.tcl
 # Threshold voltage trim of late clock groups after the ECO
 # ------------------------------------------------------------------
-# Run through ORFS ('make run') on the ECO's routed database. A group
+# Run through ORFS ('make run') on the ECO's routed database (TRIM_INPUT,
+# written to TRIM_OUTPUT). A group
 # whose mean late arrival still lies over its window, and a clock net
 # whose register pins see too much slew, get SLVT cells in place of
 # RVT ones on their clock path, nearest the registers' entry first.
@@ -13,7 +14,7 @@
 # cannot correct.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::env(TRIM_INPUT) 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -27,8 +28,8 @@ set_propagated_clock [all_clocks]
 # sign-off's routing check found 21,000 Min_Area and Corner_Spacing
 # violations.
 set trim_spef $::env(OBJECTS_DIR)/eco_after.spef
-if {![file exists $trim_spef] || [file mtime $trim_spef] < [file mtime $::env(RESULTS_DIR)/5_2_route.odb]} {
-  utl::error FLW 963 "No extraction of this route: $trim_spef is missing or older than 5_2_route.odb."
+if {![file exists $trim_spef] || [file mtime $trim_spef] < [file mtime $::env(RESULTS_DIR)/$::env(TRIM_INPUT)]} {
+  utl::error FLW 963 "No extraction of this route: $trim_spef is missing or older than $::env(TRIM_INPUT)."
 }
 read_spef $trim_spef
 
@@ -198,4 +199,4 @@ foreach inst [$block getInsts] {
 utl::report "clock trim: $swapped cells swapped"
 report_worst_slack -max
 report_worst_slack -min
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(TRIM_OUTPUT)

@@ -1,0 +1,356 @@
+# ------------------------------------------------------------------
+# fix.tcl
+# Metal ECO on the routed and trimmed top: the last hold, slew and
+# stream port misses
+# ------------------------------------------------------------------
+# Run through ORFS ('make run') on the trimmed database (FIX_INPUT), whose
+# wires are those of the second ECO pass (FIX_WIRES).
+# Unlike eco.tcl, the clock nets keep their wires unless the edits
+# change them, so the clock groups that the two ECO passes and the trim
+# balanced keep their arrivals. The edits:
+#  - a leaf clock net whose far register pins see more than FIX_CLOCK_SLEW
+#    gets a buffer at those registers (pclk in run R16: 61.3 ps at TT
+#    against 60, a leaf buffer in the spine driving registers 40 um away);
+#  - a signal net whose far pins see more than FIX_SLEW gets a buffer at
+#    those pins (run R16: 324.9 ps against 320 at SS after a 147 um net);
+#  - setup and hold repair against the block's constraints and, for the
+#    stream ports, against an outside clock as the flat timing check
+#    models the neighbour (specification, section 9.2): at FIX_STREAM_LATE
+#    for setup into the block and at FIX_STREAM_EARLY for hold at the
+#    outputs, the block's largest insertion at FF.
+# Parasitics are those that the second ECO pass extracted from this
+# route; the trim changed only threshold voltages, not wires.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(FIX_INPUT) 5_1_grt.sdc
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC_FILE)
+set_propagated_clock [all_clocks]
+set fix_spef $::env(OBJECTS_DIR)/eco_after.spef
+set fix_wires $::env(RESULTS_DIR)/$::env(FIX_WIRES)
+if {![file exists $fix_spef] || [file mtime $fix_spef] < [file mtime $fix_wires]} {
+  utl::error FLW 964 "No extraction of this route: $fix_spef is missing or older than $fix_wires."
+}
+read_spef $fix_spef
+
+proc fix_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Centre of a pin's cell, in database units
+proc fix_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc fix_um {dbu} {
+  return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# ------------------------------------------------------------------
+# Constraints of this session
+# ------------------------------------------------------------------
+# Scan enable and scan inputs are free in the flow's constraints, so
+# that their paths get hold repair. Sign-off holds scan_en at 0 in the
+# functional mode and times shift at the 10 ns shift clock, so their
+# setup at the functional period is no requirement, and repair here
+# leaves it alone (the flow's report showed -189 ps there in run R16).
+set_false_path -setup -from [get_ports {scan_en scan_in*}]
+
+# The neighbour of the stream ports, as flat timing models it. The
+# block's own constraints stay, so that repair meets both.
+set stream_in  [get_ports -filter "direction == input"  {s_axis_* m_axis_*}]
+set stream_out [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
+create_clock -name fix_stream_late -period 1111
+set_clock_latency -source $::env(FIX_STREAM_LATE) [get_clocks fix_stream_late]
+create_clock -name fix_stream_early -period 1111
+set_clock_latency -source $::env(FIX_STREAM_EARLY) [get_clocks fix_stream_early]
+foreach clock {fix_stream_late fix_stream_early} {
+  set_clock_uncertainty -setup 33 [get_clocks $clock]
+  set_clock_uncertainty -hold 8 [get_clocks $clock]
+}
+foreach {pattern budget} {s_axis_* 500 m_axis_* 445} {
+  set inputs  [get_ports -quiet -filter "direction == input" $pattern]
+  set outputs [get_ports -quiet -filter "direction == output" $pattern]
+  set_input_delay  -clock fix_stream_late  -max $budget -add_delay $inputs
+  set_input_delay  -clock fix_stream_late  -min 0       -add_delay $inputs
+  set_output_delay -clock fix_stream_early -max $budget -add_delay $outputs
+  set_output_delay -clock fix_stream_early -min 0       -add_delay $outputs
+}
+
+proc fix_report {label} {
+  utl::report "$label:"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  foreach {side ports} [list max $::stream_in min $::stream_in max $::stream_out min $::stream_out] {
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 \
+                        -through $ports -endpoint_path_count 1] {
+      set worst [get_property $path_end slack]
+    }
+    utl::report "  stream [expr {$ports eq $::stream_in ? "in " : "out"}] $side: $worst"
+  }
+}
+fix_report "fix before"
+
+# ------------------------------------------------------------------
+# Net snapshot
+# ------------------------------------------------------------------
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {fix_pin_name $iterm}]]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+# ------------------------------------------------------------------
+# Far loads
+# ------------------------------------------------------------------
+# The loads of a net that lie more than half the farthest load's
+# distance from its driver, or FIX_CLOCK_REACH on a clock net, go behind
+# a new buffer, placed the fraction 'at' of the way from the driver to
+# their centre: half way on a signal net, so that neither side keeps a
+# long wire, and most of the way on a clock leaf, whose registers lie
+# together. Returns the buffer, or "".
+set fix_index 0
+proc fix_split {net master reach at} {
+  global block fix_index
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    return ""
+  }
+  lassign [fix_centre $driver] dx dy
+  set loads {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [fix_centre $iterm] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend loads [list $iterm $x $y $distance]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  if {$reach eq ""} {
+    set reach [expr {$farthest / 2}]
+  }
+  set far {}
+  set far_iterms {}
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    lassign $load iterm x y distance
+    if {$distance > $reach} {
+      lappend far [fix_pin_name $iterm]
+      lappend far_iterms $iterm
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+  }
+  if {![llength $far]} {
+    return ""
+  }
+  while {[llength [get_cells -quiet fix_split_${fix_index}_buffer*]]} {
+    incr fix_index
+  }
+  set name fix_split_${fix_index}_buffer
+  lassign [list [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]] cx cy
+  set x [fix_um [expr {$dx + $at * ($cx - $dx)}]]
+  set y [fix_um [expr {$dy + $at * ($cy - $dy)}]]
+  set driver_net [get_nets -of_objects [get_pins [fix_pin_name $driver]]]
+  insert_buffer -buffer_cell $master -net $driver_net \
+    -load_pins [concat {*}[lmap pin $far {get_pins $pin}]] -location [list $x $y] \
+    -buffer_name $name -net_name fix_split_$fix_index
+  # The new buffer is the driver of the far pins; insert_buffer may
+  # append a number to the name that it is given.
+  set inst ""
+  foreach iterm [[[lindex $far_iterms 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+    }
+  }
+  if {$inst eq "" || $inst eq [$driver getInst] || [[$inst getMaster] getName] ne $master} {
+    utl::error FLW 965 "insert_buffer made no buffer on [$net getName]."
+  }
+  set name [$inst getName]
+  incr fix_index
+  utl::report [format "fix split: %s, %d of %d loads behind %s %s at %.1f %.1f um" [$net getName] \
+    [llength $far] [llength $loads] $name $master $x $y]
+  return $inst
+}
+
+# ------------------------------------------------------------------
+# Clock pin slew
+# ------------------------------------------------------------------
+# Leaf nets of the tree, register pins only; the sign-off limit is
+# 60 ps at TT, where the extracted wires give nearly the slew of SS.
+# A split adds a buffer's delay to the registers behind it, so the
+# threshold stays near the limit; nets within 5 ps of it are listed.
+set split_clock 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set load [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$load isBlock] && [regexp {^(DFF|SDF|DHL|DLL)} [$load getName]]} {
+      set worst [expr {max($worst, [get_property [get_pins [fix_pin_name $iterm]] slew_max])}]
+    }
+  }
+  if {$worst > $::env(FIX_CLOCK_SLEW) - 5} {
+    utl::report [format "fix clock slew: %.1f ps on %s" $worst [$net getName]]
+  }
+  if {$worst > $::env(FIX_CLOCK_SLEW)} {
+    set reach [expr {$::env(FIX_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+    set inst [fix_split $net $::env(FIX_CLOCK_BUFFER) $reach 0.7]
+    if {$inst ne ""} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      incr split_clock
+    }
+  }
+}
+utl::report "fix clock slew: $split_clock nets split"
+
+# ------------------------------------------------------------------
+# Signal slew
+# ------------------------------------------------------------------
+set split_signal 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      set worst [expr {max($worst, [get_property [get_pins [fix_pin_name $iterm]] slew_max])}]
+    }
+  }
+  if {$worst > $::env(FIX_SLEW) - 30} {
+    utl::report [format "fix slew: %.1f ps on %s" $worst [$net getName]]
+  }
+  if {$worst > $::env(FIX_SLEW)} {
+    if {[fix_split $net $::env(FIX_SLEW_BUFFER) "" 0.5] ne ""} {
+      incr split_signal
+    }
+  }
+}
+utl::report "fix slew: $split_signal nets split"
+fix_report "fix after splits"
+
+# ------------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------------
+repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_size_down \
+  -skip_vt_swap -skip_crit_vt_swap -verbose
+fix_report "fix after repair"
+
+# ------------------------------------------------------------------
+# Placement of the new and resized cells
+# ------------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------
+# Nets to reroute
+# ------------------------------------------------------------------
+# Only the nets whose pins or cells changed lose their wires; the
+# router keeps every other wire.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {fix_pin_name $iterm}]]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst_name [[$iterm getInst] getName]
+      if {![dict exists $cells_before $inst_name]
+          || [dict get $cells_before $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr added
+  }
+}
+utl::report "fix: $added cells added, $rerouted nets lose their wires"
+global_route -end_incremental
+
+# With only the changed nets' wires gone, the router stopped in its
+# third pass on a pin of an untouched net next to new cells (DRT-1231,
+# u_loader/write_data[88] SE, run R18). FIX_REROUTE = signal routes
+# every signal net again on its guides and keeps the clock nets' wires,
+# so that the clock arrivals stay as balanced.
+if {$::env(FIX_REROUTE) eq "signal"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::report "fix: wires of $cleared more signal nets removed"
+} elseif {$::env(FIX_REROUTE) ne "changed"} {
+  utl::error FLW 967 "FIX_REROUTE is '$::env(FIX_REROUTE)', not changed or signal."
+}
+if {[info exists ::env(FIX_DRY)] && $::env(FIX_DRY)} {
+  utl::report "fix: dry run, no detailed route"
+  exit
+}
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+if {![design_is_routed]} {
+  utl::error FLW 966 "The design has unrouted nets after the fix route."
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(FIX_OUTPUT)
+
+# Extraction after the database is written, for the figures only
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/fix_after.spef
+read_spef $::env(OBJECTS_DIR)/fix_after.spef
+fix_report "fix routed"
+report_check_types -max_slew -violators
