@@ -13,7 +13,9 @@ against a goal. A finding stays open until the runs that cover it have passed. P
 every named bench run passed in the sign-off bench check (run R03) and with the RTL
 assertions compiled in (run R04), or that the named placement run met its target (run
 R02); partly means that the bench runs passed and a named script or sign-off check has
-not run yet.
+not run yet. The clock and hold findings of the top (R2-2, DR-12, DR-14, DR-18 and DR-21
+to DR-23) passed in run R18 of the Fascia-ATTN Runs, whose sign-off run, flat insertion
+delay and skew script and flat timing script at SS, TT and FF all passed.
 
 Bench runs are named as the testbench is run, assertions by their labels and sign-off
 checks by group and name. The project's own scripts are named as in the Fascia-ATTN
@@ -89,7 +91,7 @@ DR-11  Each rise bit drove 536 selects. With its     medium    The rise is regis
        970 ps at SS in LVT and 1,053 ps with OCV               before, on the accumulators' gate         recorded in runs/
        and uncertainty, which fails against 1,111              (Specification 1.1).
        ps with 60 ps of tile skew.
-DR-12  Tiles share no clock path below the root. 80  medium    The tile is built to 60 ps, and a         flat insertion delay and skew script    open
+DR-12  Tiles share no clock path below the root. 80  medium    The tile is built to 60 ps, and a         flat insertion delay and skew script    passed
        ps in the tile plus 5% OCV on about 245 ps              late-splitting trunk holds the tile pins  signoff timing, clocks               
        of unshared trunk gave about 104 ps of flat             within 5 ps (Specification 9.1, with the
        skew against 100 ps.                                    tile's shared path added by DR-18).
@@ -102,7 +104,7 @@ R2-1   The new row's scale reached the tile pin      high      A working scale r
        previous row's last keys had not yet passed             (Specification 1.1, Interface 6.2).
        the scale stage, so they were scaled with               DR-15 moves the load to the lane's first
        the new value.                                          valid key.
-R2-2   Only a maximum on the port registers' clock.  high      The stream port registers' clock arrival  flat insertion delay and skew script    open
+R2-2   Only a maximum on the port registers' clock.  high      The stream port registers' clock arrival  flat insertion delay and skew script    passed
        The tree could clock them at 300 ps while               has a lower and an upper bound at SS,     flat timing script,                   
        the NPU clocks the vector unit at 595 ps,               checked after the tree, and the stream    signoff timing, clocks          
        losing about 295 ps of hold on the result               ports are also timed against an external
@@ -134,7 +136,7 @@ gave DR-14 to DR-20, listed in the following table.
 =====  ============================================  ========  ========================================  ======================================  ======
 ID     Failing case                                  Severity  Fix                                       Covered by                              Status
 =====  ============================================  ========  ========================================  ======================================  ======
-DR-14  Port register window with its lower end read  high      Both ends are read on late arrival, as    flat insertion delay and skew script    open
+DR-14  Port register window with its lower end read  high      Both ends are read on late arrival, as    flat insertion delay and skew script    passed
        on early arrival and its upper end on late              the insertion limit is, 550 to 595 ps     flat timing script,                   
        arrival. Under 5% OCV a register of nominal             (about 524 to 567 ps without derate).     signoff timing, clocks          
        arrival x arrives at 0.95x early and 1.05x              The early arrival stays at or above
@@ -164,7 +166,7 @@ DR-17  D = 255, row r in its last groups, row r+1    medium    A fourth conditio
        All three row-start conditions held, so row             which all four hold, and the feeder
        r+1 could start and reload the row copy of              loads the row copy at its end
        window and scale under row r's last groups.             (Specification 4.2, Interface 7.1).
-DR-18  Each tile's root gate and tile trunk serve    medium    The tile's shared path (root gate and     flat insertion delay and skew script    open
+DR-18  Each tile's root gate and tile trunk serve    medium    The tile's shared path (root gate and     flat insertion delay and skew script    passed
        its own sinks only, so 5% OCV on that path              tile trunk) has its own budget of 80 ps   signoff timing, clocks               
        of c ps acts between two tiles and the flat             of insertion, for at most 97.5 ps of
        skew is 60 + 5 + 24.5 + 0.1c ps, over 100 ps            flat skew. The tiles share only the
@@ -198,7 +200,7 @@ table. Insertion, window and arrivals are late arrivals at SS.
 =====  ============================================  ========  ========================================  ======================================  ======
 ID     Failing case                                  Severity  Fix                                       Covered by                              Status
 =====  ============================================  ========  ========================================  ======================================  ======
-DR-21  The plan bounds the tile's insertion from     high      The stream port window is the anchor.     flat insertion delay and skew script    open
+DR-21  The plan bounds the tile's insertion from     high      The stream port window is the anchor.     flat insertion delay and skew script    passed
        above only. A tile tree of 150 to 210 ps                The tile's registers lie 258 to 313 ps    (balance skew, window, insertion),
        with its pin at 245 ps puts its registers at            below its pin (run R14), so the tile      signoff clocks
        395 to 455 ps. Top sinks at the tiles' mean             pins are placed at about 272 ps by the
@@ -206,13 +208,13 @@ DR-21  The plan bounds the tile's insertion from     high      The stream port w
        125 ps, and top sinks in the window give                sink groups are balanced into 540 to
        148 ps of balance skew.                                 578 ps, port groups into 556 to 578 ps
                                                                (Specification 9.1).
-DR-22  Hold between a tile and the top's registers.  medium    Hold is repaired on the extracted trial   signoff timing slack (hold at SS, TT,   open
+DR-22  Hold between a tile and the top's registers.  medium    Hold is repaired on the extracted trial   signoff timing slack (hold at SS, TT,   passed
        The two share only the root, so about 560 ps            route by two ECO passes with a 10 ps      FF), flat timing script
        of clock path is not common. A tile launch at           margin, after the clock groups are
        477 ps early into a top capture at 561 ps late          balanced (Specification 9.1).
        needs 92 ps of data delay; about 3,250
        endpoints cross the boundary.
-DR-23  The top's tree sees the tile clock pins as    medium    The top's tree is built by script: the    flat insertion delay and skew script,   open
+DR-23  The top's tree sees the tile clock pins as    medium    The top's tree is built by script: the    flat insertion delay and skew script,   passed
        sinks of zero insertion, so balancing the tile          tile feed and H-tree are placed buffers,  signoff clocks
        pins with the top's registers puts the tile             and the top's groups are delayed to a
        registers 280 ps too late, or the top's                 target by delay buffers, with the tiles'

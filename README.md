@@ -12,33 +12,25 @@ in `model/`.
 
 ## Status
 
-The design is **not signed off** as a whole. The tile `attn_tile` passes the sign-off
-command in full (SIGNOFF PASS, run R17, on the layout of run R11 with the outline goal
-and the longer bench). The top `fascia_attn` was built again (run R16) with a power
-grid sized from a calculation, a tile clock feed anchored on the stream port window,
-and two post-route ECO passes that balance the clock groups and repair hold on
-extracted wires. The sign-off run of the second pass passes 25 checks, IR drop (1.21%
-against 2.2%), port skew, routing, DRC and LVS among them, and misses hold (-24.6 ps at
-FF on 28 endpoints), slew at one pin (324.9 ps against 320) and clock pin slew at TT on
-10 pclk pins (63.5 ps against 60). A threshold voltage trim of the clock on that
-database then passed the flat clock check (insertion 593.0 ps, every stream port
-register inside 550 to 595 ps, balance skew 54.9 ps) and left hold at -11.3 ps on 2
-endpoints, but the trim wrote the database after an extraction that drops the router's
-patches, so its sign-off run failed routing (21,854 Min_Area and Corner_Spacing
-markers), DRC and LVS. The trim script is corrected (commit dd4059d), and the trimmed top is
-to be built again from the second pass. The open items stand in signoff/pending with
-their figures. The RTL is frozen at commit 0eb08b6 (specification, section 12); later
-RTL changes need a reason from a report, a review or a failing test. The figures below
-name their run and commit; "R16 trim" is the trimmed database of run R16 (commit
-2a8e79a), whose layout is not valid.
+Both levels pass the sign-off command in full. The tile `attn_tile` passed in run R17
+(commit af9c630, on the layout of run R11). The top `fascia_attn` passed in run R18
+(commit dc926ed): its routed database is the second ECO pass of run R16 built again,
+with the threshold voltage trim of the clock and a metal ECO stage (make top-fix) that
+splits the one long pclk leaf and the one long signal net, and repairs setup and hold
+against the block's constraints and against the stream neighbour as flat timing models
+it, then routes the signal nets again with the clock wires kept. The project's own
+flat timing (SS, TT and FF), flat clock, SLVT share and top scan shift checks pass on
+that database too. signoff/pending is empty. The RTL is frozen at commit 0eb08b6
+(specification, section 12); later RTL changes need a reason from a report, a review or
+a failing test. The figures below name their run and commit.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R16, c0227a4 |
+| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R18, dc926ed |
 | Group latency (latency-check) | at most 44 cycles | 31 (COLUMNS 16), 32 (COLUMNS 8) | latency-check, 3de5b38 |
 | Operand toggles on masked and invalid keys (toggles-check) | none | 0 on 64,325 masked slots each | toggles-check, 3de5b38 |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% (tile and top) | R17, af9c630; R16, c0227a4 |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, tile 93.3% / 85.0% | R16, c0227a4; R17, af9c630 |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% (tile and top) | R17, af9c630; R18, dc926ed |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 85.0% (R18; the control survivor first_acc stuck at 0 was proved equivalent in R16, 90.0%, and not in R18), tile 93.3% / 85.0% | R18, dc926ed; R17, af9c630 |
 | Tile full sign-off | SIGNOFF PASS | PASS | R17, af9c630 |
 | Tile setup / hold slack, sign-off | at least 0 | +29.3 ps (SS) / +5.5 ps (FF) | R17, af9c630 |
 | Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 48.5 ps / 261.9 ps | R17, af9c630 |
@@ -47,58 +39,55 @@ name their run and commit; "R16 trim" is the trimmed database of run R16 (commit
 | Tile cells (synthesized) | at most 56,000 (plan 28,000) | 42,120 | R09, 0eb08b6 |
 | Tile starting utilization | 58% | 58.01% | R09, 0eb08b6 |
 | Top flat starting utilization | 52% | 52.0% | R14, dc6e54c |
-| Top die area (goal) | at most 114,400 um2 | 113,828 um2 | R16, c0227a4 |
+| Top die area (goal) | at most 114,400 um2 | 113,828 um2 | R18, dc926ed |
 | Tile channels | at most 12 um | 4.0 um | R14, dc6e54c |
-| SLVT share, tile / top (slvt-share) | at most 32% | 0.27% / 0.68% | R14, dc6e54c |
-| Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains (R13) and 36 chains (R14) | R13, c8cf408; R14, dc6e54c |
+| SLVT share, tile / top (slvt-share) | at most 32% | 0.27% / 0.60% of cells (0.33% / 0.35% of area) | R17, af9c630; R18, dc926ed |
+| Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains (R13) and 36 chains (R18) | R13, c8cf408; R18, dc926ed |
 | Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass | 3de5b38 |
-| Top full sign-off | SIGNOFF PASS | FAIL: 25 passed; open slack (hold) and electrical; clocks (slew at TT); ir and port skew pass but their stale pending rows failed. After the trim also routing, DRC and LVS, from the dropped patches (23 passed) | R16, c0227a4; R16 trim, 2a8e79a |
-| Top setup / hold slack, sign-off | at least 0 | +22.8 ps (SS) / -24.6 ps (FF, 28 endpoints); hold -11.3 ps (FF, 2 endpoints) after the trim | R16, c0227a4; R16 trim, 2a8e79a |
-| Top static IR drop | at most 2.2% | 1.21% (7.6 mV) | R16, c0227a4 |
-| Top port skew / clock pin slew at TT, sign-off | 55.6 ps / 60 ps | 33.2 ps / 63.5 ps (10 pclk pins); 61.3 ps (7 pins) after the trim | R16, c0227a4; R16 trim, 2a8e79a |
-| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 601.6 ps (one port group); 593.0 ps after the trim | R16, c0227a4; R16 trim, 2a8e79a |
-| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 67.1 ps / 48.5 ps at SS; 54.9 / 59.2 / 81.1 ps across the block at SS / TT / FF after the trim | R16, c0227a4; R16 trim, 2a8e79a |
-| Stream port register window (flat-clock) | 550 to 595 ps | 554.1 to 601.6 ps, 129 of 294 over (one group); 554.1 to 579.0 ps, none outside, after the trim | R16, c0227a4; R16 trim, 2a8e79a |
-| Flat timing (flat-timing) | met at SS, TT and FF | setup -8.7 ps at SS (m_axis_tready against the external clock); hold -4.1 / -16.1 ps (SS / TT); after the trim hold +1.0 ps at SS and stream output hold -23.7 / -40.7 ps at TT / FF (m_axis_tdata against the external clock) | R16, c0227a4; R16 trim, 2a8e79a |
+| Top full sign-off | SIGNOFF PASS | PASS, 29 checks passed | R18, dc926ed |
+| Top setup / hold slack, sign-off | at least 0 | +45.3 ps (SS) / +3.1 ps (FF) | R18, dc926ed |
+| Top static IR drop | at most 2.2% | 1.21% VDD (7.6 mV) / 1.17% VSS | R18, dc926ed |
+| Top port skew / clock pin slew at TT, sign-off | 55.6 ps / 60 ps | 20.2 ps / 48.8 ps | R18, dc926ed |
+| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 593.6 ps | R18, dc926ed |
+| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 54.3 / 59.0 / 81.2 ps across the block at SS / TT / FF; 48.5 ps within a tile at SS | R18, dc926ed |
+| Stream port register window (flat-clock) | 550 to 595 ps | 554.4 to 579.3 ps, none outside | R18, dc926ed |
+| Flat timing (flat-timing) | met at SS, TT and FF | setup +10.6 / +170.2 / +247.8 ps, hold +20.8 / +13.8 / +3.1 ps at SS / TT / FF; stream output hold +26.3 ps at FF | R18, dc926ed |
 | Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.03% / 51.01% | R13, c8cf408 |
 
 ![Routed top](doc/images/fascia_attn_final.png)
 
-*The routed top (run R16), M4 and M5 shown: SRAM banks at the west end, the stream logic
+*The routed top (run R18), M4 and M5 shown: SRAM banks at the west end, the stream logic
 between them, eight tiles in two rows with the spine of 17.3 um between them.*
 
-![VSS drop](doc/images/fascia_attn_ir_vss_r16.png)
+![VSS drop](doc/images/fascia_attn_ir_vss_r18.png)
 
-*The VSS drop of run R16 (7.4 mV, 1.17%; VDD 1.21%), drawn by make ir-map from the
+*The VSS drop of run R18 (7.4 mV, 1.17%; VDD 1.21%), drawn by make ir-map from the
 sign-off run's voltage file. Tiles and SRAMs are single nodes of the analysis, painted
 with their node's drop. Run R14's map (8.5%) is in the specification, section 8.4.*
 
-![Clock arrivals](doc/images/fascia_attn_clock_groups_r16.png)
+![Clock arrivals](doc/images/fascia_attn_clock_groups_r18.png)
 
-*Late clock arrivals at SS by sink group (run R16, second ECO pass), drawn by make
-clock-histogram from flat-clock's files. The lines mark the stream port window of 550
-to 595 ps. The port registers over 595 ps are the one group behind
-u_collector/u_out_icg.*
+*Late clock arrivals at SS by sink group (run R18), drawn by make clock-histogram from
+flat-clock's files. The lines mark the stream port window of 550 to 595 ps.*
 
 Closed: the specification and its review tables (doc/, with the review of the changed
 plan, DR-21 to DR-28), the reference model with its tests and directed cases, the
 full-size RTL of both levels, the self-checking testbench with coverage and mutants (in
-CI), the tile from RTL to GDS with SIGNOFF PASS, the top from RTL to GDS with scan
-chains, clock tree and ECO stage, its LEF and Liberty views at SS, TT and FF (make
-top-views), the top's power grid (IR drop passes), the skew definition (a balance
-figure read as sign-off reads clock skew, established on the tile at 48.45 ps against
-sign-off's 48.45 ps), the hand-off folder (make handoff, with checksums of the power
-runs' activity), and the own checks for group latency, operand toggles, four-state
-reset, scan shift, SLVT share and the idle and half-rate power ratios.
+CI), both levels from RTL to GDS with SIGNOFF PASS (tile R17, top R18), the top's scan
+chains, clock tree, ECO passes, clock trim and metal ECO, the LEF and Liberty views of
+both levels at SS, TT and FF (make tile-views-final, make top-views), the top's power
+grid, the skew definition (a balance figure read as sign-off reads clock skew,
+established on the tile at 48.45 ps against sign-off's 48.45 ps), the hand-off folder
+(make handoff), and the own checks for flat timing, flat clock, group latency, operand
+toggles, four-state reset, scan shift, SLVT share and the idle and half-rate power
+ratios.
 
-Open (signoff/pending): hold at FF, one slew pin, clock pin slew at TT on pclk, flat
-timing against the external clock, and the trimmed database's routing and LVS. Each
-ECO pass ends with a full detailed route on the updated guides, which moves the clock
-groups by up to 45 ps and hold by about 14 ps, and a delay buffer of the ECO can land
-microns from its gate, so the corrections of one pass do not survive its own route.
-The threshold voltage trim on the routed database, which changes no wire, closed the
-flat clock targets. It must be run again from a second-pass database with the
-corrected script. The power ratios were measured on run R13 and not again on run R16.
+Open: the power ratios were measured on run R13 and not yet on the databases of run
+R18. The release 1.0 run (make signoff from a clean checkout, both levels rebuilt and
+signed off, then make handoff) has not been run, and the activity checksums of the
+hand-off still hold run R14's netlist sums. The top's control mutant first_acc stuck at
+0 in tile 0 survives in run R18, where the mutant tool did not prove it equivalent as it
+did in run R16.
 
 ## Tools
 
@@ -123,7 +112,7 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make tile-gate top-gate` | open timing setup, illegal placement and floating supplies of the placed levels |
 | `make tile-build top-build` | each level from RTL to GDS, with its LEF and Liberty views at SS, TT and FF (build/flow/LEVEL/views); the netlist, SPEF and SDC are in the flow's results |
 | `make tile-signoff top-signoff` | the sign-off command on each level, in build/signoff/ |
-| `make top-eco top-eco2 top-trim` | the top's ECO passes and clock trim, each from the database of the step before |
+| `make top-eco top-eco2 top-trim top-fix` | the top's ECO passes, clock trim and metal ECO, each from the database of the step before |
 | `make clock-histogram ir-map` | clock arrivals by sink group, and the drop map of one rail, from the last flat-clock and sign-off runs |
 | `make handoff` | the hand-off folder build/handoff/fascia_attn with its manifest |
 | `make own-checks` | flat timing, flat clock, SLVT share, power ratios, latency, toggles, scan shift, four-state reset |
