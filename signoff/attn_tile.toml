@@ -47,3 +47,15 @@ input_pct  = [0, 55]
 output_pct = [0, 55]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 4
+
+# ------------------------------------------------------------------
+# Committed hand-off views
+# ------------------------------------------------------------------
+# Copies of the views that make tile-views-final writes
+[[rebuilt]]
+committed = "views/attn_tile/*.lef"
+built     = "build/flow/attn_tile/views/*.lef"
+
+[[rebuilt]]
+committed = "views/attn_tile/*.lib"
+built     = "build/flow/attn_tile/views/*.lib"

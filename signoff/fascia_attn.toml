@@ -125,3 +125,15 @@ names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]"
           "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
           "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "the widest writable field (SCALE) ends at bit 15, so the upper half of a write is unused"
+
+# ------------------------------------------------------------------
+# Committed hand-off views
+# ------------------------------------------------------------------
+# Copies of the views that make top-views writes (flow/attn_tile/views.tcl)
+[[rebuilt]]
+committed = "views/fascia_attn/*.lef"
+built     = "build/flow/fascia_attn/views/*.lef"
+
+[[rebuilt]]
+committed = "views/fascia_attn/*.lib"
+built     = "build/flow/fascia_attn/views/*.lib"
