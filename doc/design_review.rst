@@ -80,11 +80,11 @@ DR-09  One query read a cycle into a launch          low       An eight-entry qu
        register. Four prefetched queries left the              during the previous group (Specification  row_cycles), signoff project, goals
        pair (6, 7) a cycle late, 4,384 cycles a row            4).
        at D = 255.
-DR-10  At the 32% SLVT cap, leakage at SS is about   medium    Ratios taken at SS. RVT flops and clock   idle and half-rate power ratios script  open
+DR-10  At the 32% SLVT cap, leakage at SS is about   medium    Ratios taken at SS. RVT flops and clock   idle and half-rate power ratios script  passed
        7 mW against a full load of about 57 mW, 12%            buffers, LVT datapath, SLVT only where    on fascia_attn_tb +test=idle,
        of the 15% idle budget before the trunk and             needed (about 10%), swapped back by       fascia_attn_tb +test=halfrate and
-       gates.                                                  slack after routing (Specification 10).   fascia_attn_tb +test=workload (not yet
-                                                                                                         run), SLVT share script (not yet run),
+       gates.                                                  slack after routing (Specification 10).   fascia_attn_tb +test=workload (run
+                                                                                                         R18), SLVT share script (run R18),
                                                                                                          signoff layout, power
 DR-11  Each rise bit drove 536 selects. With its     medium    The rise is registered in one copy for    signoff timing, setup at attn_tile,     passed
        buffer tree the accumulate loop took about              each channel, or decoded in the stage     with the worst accumulate path
@@ -210,14 +210,14 @@ DR-21  The plan bounds the tile's insertion from     high      The stream port w
                                                                (Specification 9.1).
 DR-22  Hold between a tile and the top's registers.  medium    Hold is repaired on the extracted trial   signoff timing slack (hold at SS, TT,   passed
        The two share only the root, so about 560 ps            route by two ECO passes with a 10 ps      FF), flat timing script
-       of clock path is not common. A tile launch at           margin, after the clock groups are
-       477 ps early into a top capture at 561 ps late          balanced (Specification 9.1).
-       needs 92 ps of data delay; about 3,250
+       of clock path is not common. A tile launch              margin, after the clock groups are
+       at 477 ps early into a top capture at 561 ps            balanced (Specification 9.1).
+       late needs 92 ps of data delay; about 3,250
        endpoints cross the boundary.
 DR-23  The top's tree sees the tile clock pins as    medium    The top's tree is built by script: the    flat insertion delay and skew script,   passed
-       sinks of zero insertion, so balancing the tile          tile feed and H-tree are placed buffers,  signoff clocks
-       pins with the top's registers puts the tile             and the top's groups are delayed to a
-       registers 280 ps too late, or the top's                 target by delay buffers, with the tiles'
+       sinks of zero insertion, so balancing the               tile feed and H-tree are placed buffers,  signoff clocks
+       tile pins with the top's registers puts the             and the top's groups are delayed to a
+       tile registers 280 ps too late, or the top's            target by delay buffers, with the tiles'
        registers out of the window.                            registers read from the tile's own tree
                                                                (Specification 9.1).
 DR-24  Under the midway reading, symmetric OCV       low       The skew figure is the balance spread     flat insertion delay and skew script    passed
@@ -233,11 +233,11 @@ DR-26  The outline figures mix core and die area.    medium    The goals are die
        with a ring around it would miss the goal.              top 113,827.6 um2 die (Specification
                                                                8.1).
 DR-27  The top's IR run must carry the tiles'        medium    The top's IR analysis takes each tile at  signoff layout, ir                      passed
-       current, 96% of the cells, through its M8 and           the power of its own run (12.31 mW), fed
-       M9 and via stacks.                                      into its M5 pins (Specification 8.4).
-DR-28  scan_en captured by a pin register in the     medium    scan_en is not registered in the tile:    scan shift simulation (scan-shift-tile, passed
-       tile would toggle the scan and test enables             it drives every SE pin and clock gate     scan-shift-top)
-       during shift.                                           test enable directly (Specification 11).
+       current, 96% of the cells, through its M8               the power of its own run (12.31 mW), fed
+       and M9 and via stacks.                                  into its M5 pins (Specification 8.4).
+DR-28  scan_en captured by a pin register in the     medium    scan_en is not registered in the tile:    scan shift simulation                   passed
+       tile would toggle the scan and test enables             it drives every SE pin and clock gate     (scan-shift-tile,
+       during shift.                                           test enable directly (Specification 11).  scan-shift-top)
 =====  ============================================  ========  ========================================  ======================================  ======
 
 2 Checked and found sound

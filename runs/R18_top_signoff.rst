@@ -12,7 +12,10 @@ Changes
 =======
 
 The second pass repeated run R16's (its extraction has the same size to the byte, and
-the trim swapped the same nine cells). The trim now reads the second pass's database and
+the trim swapped the same nine cells). It was started by hand with the flow command of
+make top-eco2 before the stages were renamed, so it wrote 5_2_route.odb, which was then
+copied to 5_2_eco2.odb, the name that make top-eco2 now gives it; make top-trim, top-fix
+and top-final then ran as committed. The trim now reads the second pass's database and
 writes one of its own, and the new stage reads that (flow/fascia_attn/fix.tcl, make
 top-fix) on the parasitics that the second pass extracted. It takes the misses one by
 one.
@@ -125,8 +128,36 @@ stream port registers arrive at 554.4 to 579.3, 420.3 to 443.9 and 344.5 to 365.
 scan shift path of the feeder, u_feeder/g_query[7].entry_data[33] to the SI pin of
 u_feeder/g_query[5].entry_data[71].
 
+Power
+=====
+
+The idle and half-rate power ratios (make -j2 power-ratios) ran on the sign-off
+netlists of the tile (run R17) and of the top, and on the top's SS parasitics. The top's
+netlist and SPEF were copies taken from the first sign-off run of this database before
+it was stopped; the netlist equals the second run's byte for byte, and the SPEF differs
+only in its date line. Each activity file is a gate-level simulation of the bench run
+named, with seed 1, counted over a window of whole rows after reset, with every one of
+1,411,989 pins annotated from the simulation.
+
+========  =====================  ============  ===============  =========  ============
+Run       Window                 Cycles        Cells            Share      R13
+========  =====================  ============  ===============  =========  ============
+workload  6.187 to 30.418 us     21,790        113.511 mW       reference  113.893 mW
+halfrate  10.182 to 29.539 us    17,408        57.911 mW        51.02%     51.01%
+idle      0.705 to 4.041 us      3,000         3.467 mW         3.05%      3.03%
+========  =====================  ============  ===============  =========  ============
+
+The SRAMs draw 20.4 mW more in each run and are left out, as the requirements say. At
+full load the tiles take 105.8 mW (93.2%) and the top's own 22,206 cells 7.8 mW; clock,
+sequential and combinational cells take 21.5%, 25.0% and 51.5%, and leakage 2.1%. At
+idle, leakage is 68.6% and the clock 26.3%. The report ends POWER RATIOS PASS (limits
+15% and 60%). The activity checksums of the hand-off were recorded again from these
+files (scripts/handoff/activity.sha256).
+
 Not run on this database
 ========================
 
 The four-state reset, latency and toggle checks read the RTL and the synthesized
-netlist, which this run did not change.
+netlist, which this run did not change. The tile was not built again (its layout is
+that of run R11, signed off in run R17). No clean-checkout rebuild of both levels was
+run.

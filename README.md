@@ -52,7 +52,7 @@ a failing test. The figures below name their run and commit.
 | Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 54.3 / 59.0 / 81.2 ps across the block at SS / TT / FF; 48.5 ps within a tile at SS | R18, dc926ed |
 | Stream port register window (flat-clock) | 550 to 595 ps | 554.4 to 579.3 ps, none outside | R18, dc926ed |
 | Flat timing (flat-timing) | met at SS, TT and FF | setup +10.6 / +170.2 / +247.8 ps, hold +20.8 / +13.8 / +3.1 ps at SS / TT / FF; stream output hold +26.3 ps at FF | R18, dc926ed |
-| Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.03% / 51.01% | R13, c8cf408 |
+| Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.05% / 51.02% (full load 113.5 mW of standard cells) | R18, dc926ed |
 
 ![Routed top](doc/images/fascia_attn_final.png)
 
@@ -78,16 +78,17 @@ chains, clock tree, ECO passes, clock trim and metal ECO, the LEF and Liberty vi
 both levels at SS, TT and FF (make tile-views-final, make top-views), the top's power
 grid, the skew definition (a balance figure read as sign-off reads clock skew,
 established on the tile at 48.45 ps against sign-off's 48.45 ps), the hand-off folder
-(make handoff), and the own checks for flat timing, flat clock, group latency, operand
+(make handoff, with the activity checksums of run R18), the integration notes
+(doc/integration.rst), and the own checks for flat timing, flat clock, group latency, operand
 toggles, four-state reset, scan shift, SLVT share and the idle and half-rate power
 ratios.
 
-Open: the power ratios were measured on run R13 and not yet on the databases of run
-R18. The release 1.0 run (make signoff from a clean checkout, both levels rebuilt and
-signed off, then make handoff) has not been run, and the activity checksums of the
-hand-off still hold run R14's netlist sums. The top's control mutant first_acc stuck at
-0 in tile 0 survives in run R18, where the mutant tool did not prove it equivalent as it
-did in run R16.
+Open: the release 1.0 run (make signoff from a clean checkout, both levels rebuilt and
+signed off, then make handoff) has not been run, so the committed views (views/) have
+been compared with the built ones only by sign-off's rebuilt check run on its own, and
+the full sign-off runs R17 and R18 predate that check. The top's control mutant
+first_acc stuck at 0 in tile 0 survives in run R18, where the mutant tool did not prove
+it equivalent as it did in run R16.
 
 ## Tools
 
@@ -133,4 +134,5 @@ Every result is written under `build/`.
 | scripts/ | CI and the project's own checks |
 | signoff/ | sign-off configurations and locked limits |
 | doc/ | specification, interface, integration notes, design review |
+| views/ | LEF and Liberty views of both levels at SS, TT and FF, compared with the built ones by sign-off's rebuilt check |
 | runs/ | run table and records |
