@@ -151,7 +151,10 @@ The SRAMs draw 20.4 mW more in each run and are left out, as the requirements sa
 full load the tiles take 105.8 mW (93.2%) and the top's own 22,206 cells 7.8 mW; clock,
 sequential and combinational cells take 21.5%, 25.0% and 51.5%, and leakage 2.1%. At
 idle, leakage is 68.6% and the clock 26.3%. The report ends POWER RATIOS PASS (limits
-15% and 60%). The activity checksums of the hand-off were recorded again from these
+15% and 60%). The split is new in this run. Before it, the script was run on four
+edited copies of run R13's STA logs (the tile section removed, one top cell row
+removed, a value made unreadable, an SRAM row added as a top cell), and each ended
+POWER RATIOS FAIL with the cause named. The activity checksums of the hand-off were recorded again from these
 files (scripts/handoff/activity.sha256).
 
 Not run on this database
