@@ -86,7 +86,10 @@ ratios.
 Open: the release 1.0 run (make signoff from a clean checkout, both levels rebuilt and
 signed off, then make handoff) has not been run, so the committed views (views/) have
 been compared with the built ones only by sign-off's rebuilt check run on its own, and
-the full sign-off runs R17 and R18 predate that check. The top's control mutant
+the full sign-off runs R17 and R18 predate that check. A trial rebuild of the tile from
+a clean checkout (run R19) repeated synthesis and placement byte for byte but moved one
+cell at the clock tree, after which global routing diverged, so the release run will
+need its own sign-off of both levels. The top's control mutant
 first_acc stuck at 0 in tile 0 survives in run R18, where the mutant tool did not prove
 it equivalent as it did in run R16.
 
