@@ -96,7 +96,33 @@ top-signoff:
 own-checks: flat-timing flat-clock slvt-share latency-check toggles-check scan-shift-tile scan-shift-top \
   four-state-tile four-state-top power-ratios
 
-signoff: tile-build tile-signoff top-build top-signoff own-checks
+# The release run. The tile is built first, beside the RTL-level checks;
+# the tile's sign-off then runs beside the top's build, and the scan
+# checks of the built netlists beside the top's sign-off. The checks
+# that read the sign-off's netlists and parasitics (flat timing and
+# clock, SLVT share, power) follow both sign-offs. Every step runs to
+# its end even when another fails, and the target fails if any did.
+# Each step's log and time go to build/release/.
+RELEASE_LOG = build/release
+
+signoff:
+	mkdir -p $(RELEASE_LOG)
+	date -u +'start %FT%TZ' > $(RELEASE_LOG)/steps.txt
+	status=0; \
+	step() { local s=$$SECONDS name=$$1; shift; \
+	  if $(MAKE) --no-print-directory "$$@" > $(RELEASE_LOG)/$$name.log 2>&1; then r=pass; else r=FAIL; fi; \
+	  echo "$$r $$name $$((SECONDS - s)) s $$(date -u +%FT%TZ)" >> $(RELEASE_LOG)/steps.txt; test $$r = pass; }; \
+	step rtl-checks latency-check toggles-check & rtl=$$!; \
+	step tile-build tile-build || status=1; \
+	step tile-signoff tile-signoff & tile=$$!; \
+	step top-build top-build || status=1; \
+	step scan-checks scan-shift-tile scan-shift-top four-state-tile four-state-top & scan=$$!; \
+	step top-signoff top-signoff || status=1; \
+	wait $$rtl || status=1; wait $$tile || status=1; wait $$scan || status=1; \
+	step power-ratios power-ratios & power=$$!; \
+	step flat-checks flat-timing flat-clock slvt-share || status=1; \
+	wait $$power || status=1; \
+	date -u +'end %FT%TZ' >> $(RELEASE_LOG)/steps.txt; cat $(RELEASE_LOG)/steps.txt; exit $$status
 
 # ------------------------------------------------------------------
 # Continuous integration
