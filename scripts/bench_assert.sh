@@ -3,11 +3,16 @@
 # bench_assert.sh
 # Runs every bench run with the RTL assertions compiled in
 # ------------------------------------------------------------------
-# The sign-off bench builds without --assert, so the RTL's SVA
-# (operand hold, result SRAM ports, group latency) would never fire
-# there. This rebuilds the same bench, from the build command that a
-# signoff function run left in FOLDER, with --assert, and runs each
-# plusargs entry of design.json. Usage: bench_assert.sh FOLDER OUT
+# The sign-off bench builds without --assert. Verilator 5.046 compiles
+# immediate and concurrent assertions in without that flag too (a
+# one-module probe with a failing assert property stopped with
+# 'Assertion failed' both with and without it), so the RTL's SVA
+# (operand hold, result SRAM ports, group latency) is evaluated in the
+# sign-off bench as well. This script rebuilds the same bench, from the
+# build command that a signoff function run left in FOLDER, with
+# --assert named, so that the result does not rest on that default, and
+# runs each plusargs entry of design.json.
+# Usage: bench_assert.sh FOLDER OUT
 
 set -euo pipefail
 source_folder=$1
