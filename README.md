@@ -83,15 +83,17 @@ established on the tile at 48.45 ps against sign-off's 48.45 ps), the hand-off f
 toggles, four-state reset, scan shift, SLVT share and the idle and half-rate power
 ratios.
 
-Open: the release 1.0 run (make signoff from a clean checkout, both levels rebuilt and
-signed off, then make handoff) has not been run, so the committed views (views/) have
-been compared with the built ones only by sign-off's rebuilt check run on its own, and
-the full sign-off runs R17 and R18 predate that check. A trial rebuild of the tile from
-a clean checkout (run R19) repeated synthesis and placement byte for byte but moved one
-cell at the clock tree, after which global routing diverged, so the release run will
-need its own sign-off of both levels. The top's control mutant
-first_acc stuck at 0 in tile 0 survives in run R18, where the mutant tool did not prove
-it equivalent as it did in run R16.
+Open: the release 1.0 run R20 (make signoff from a clean checkout of commit 4b783a7,
+started 2026-12-26) is part way, stopped by the end of the session that started it.
+Its tile repeats the signed-off tile (run R11) byte for byte up to the final database,
+its LEF and Liberty views equal the committed ones, and its sign-off passed with run
+R17's figures (27 checks). Its top repeats run R18 through placement and differs from
+the clock tree on, since run R18's tree predates the LVT H-tree buffers of the committed
+flow; the top was built through the metal ECO. The top's final stages, its sign-off,
+the own checks, the power figures on the released databases, the hand-off folder and
+the release notes remain, and the figures in the table above are those of runs R17 and
+R18 until then. The top's control mutant first_acc stuck at 0 in tile 0 survives in run
+R18, where the mutant tool did not prove it equivalent as it did in run R16.
 
 ## Tools
 
@@ -120,7 +122,7 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make clock-histogram ir-map` | clock arrivals by sink group, and the drop map of one rail, from the last flat-clock and sign-off runs |
 | `make handoff` | the hand-off folder build/handoff/fascia_attn with its manifest |
 | `make own-checks` | flat timing, flat clock, SLVT share, power ratios, latency, toggles, scan shift, four-state reset |
-| `make signoff` | both levels rebuilt, signed off and checked, in that order |
+| `make signoff` | the release run: the tile built, then its sign-off beside the top's build, the top's sign-off beside the scan checks, then flat timing, flat clock, SLVT share and power; each step's log and time in build/release/ |
 
 Every result is written under `build/`.
 
