@@ -21,8 +21,7 @@ Step           Result  Time       Contents
 rtl-checks     pass    252 s      latency-check, toggles-check
 tile-build     pass    6,285 s    synthesis to GDS, views at SS, TT and FF
 tile-signoff   PASS    824 s      signoff run signoff/attn_tile.toml, 27 checks passed
-top-build      (cut)   about 4 h  through the metal ECO, fill and the final report's
-                                  first step; stopped by the session's end
+top-build      pass    14,850 s   synthesis to GDS, views at SS, TT and FF
 =============  ======  =========  ===================================================
 
 Tile
@@ -90,9 +89,11 @@ and the hold figure 5.6 ps better (+1.4).
 Status at the end of part 1
 ---------------------------
 
-The routed and filled database (5_route.odb) and the final netlist, SDC and SPEF were
-written; the stop came during the top's final stage (make top-final), before its GDS.
-The top's final stage and views, its sign-off, the scan checks, flat timing and clock,
-the SLVT share and the power ratios remain. The make signoff target cannot be started
-again to resume, since its stages from the clock tree on run unconditionally; the rest
-is run target by target from the same checkout and build folder (part 2).
+The top's build ended at 18:05 UTC with its GDS and its views; its LEF equals the
+committed one byte for byte, and its Liberty views at SS, TT and FF differ from the
+committed ones (run R18's), which sign-off's rebuilt check will judge. The session's end
+came minutes after the top's sign-off and the scan checks had started. The top's
+sign-off, the scan checks, flat timing and clock, the SLVT share and the power ratios
+remain. The make signoff target cannot be started again to resume, since its stages
+from the clock tree on run unconditionally; the rest is run target by target from the
+same checkout and build folder (part 2).

@@ -89,8 +89,8 @@ Its tile repeats the signed-off tile (run R11) byte for byte up to the final dat
 its LEF and Liberty views equal the committed ones, and its sign-off passed with run
 R17's figures (27 checks). Its top repeats run R18 through placement and differs from
 the clock tree on, since run R18's tree predates the LVT H-tree buffers of the committed
-flow; the top was built through the metal ECO. The top's final stages, its sign-off,
-the own checks, the power figures on the released databases, the hand-off folder and
+flow; the top was built to GDS with its views (4 h 8 min). The top's sign-off, the own
+checks, the power figures on the released databases, the hand-off folder and
 the release notes remain, and the figures in the table above are those of runs R17 and
 R18 until then. The top's control mutant first_acc stuck at 0 in tile 0 survives in run
 R18, where the mutant tool did not prove it equivalent as it did in run R16.
