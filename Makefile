@@ -101,7 +101,10 @@ own-checks: flat-timing flat-clock slvt-share latency-check toggles-check scan-s
 # checks of the built netlists beside the top's sign-off. The checks
 # that read the sign-off's netlists and parasitics (flat timing and
 # clock, SLVT share, power) follow both sign-offs. Both sign-offs run
-# with --release (every check, nothing may be open). Every step runs to
+# with --release (every check, nothing may be open), which compares the
+# figures with runs/signoff.csv and cannot write it: after a change that
+# moves them, write the record first in a run of its own (make
+# top-signoff SIGNOFF_ARGS=--record) and commit it. Every step runs to
 # its end even when another fails, and the target fails if any did.
 # Each step's log and time go to build/release/.
 RELEASE_LOG = build/release
@@ -115,10 +118,10 @@ signoff:
 	  echo "$$r $$name $$((SECONDS - s)) s $$(date -u +%FT%TZ)" >> $(RELEASE_LOG)/steps.txt; test $$r = pass; }; \
 	step rtl-checks latency-check toggles-check & rtl=$$!; \
 	step tile-build tile-build || status=1; \
-	step tile-signoff tile-signoff SIGNOFF_ARGS='--release $(SIGNOFF_ARGS)' & tile=$$!; \
+	step tile-signoff tile-signoff SIGNOFF_ARGS=--release & tile=$$!; \
 	step top-build top-build || status=1; \
 	step scan-checks scan-shift-tile scan-shift-top four-state-tile four-state-top & scan=$$!; \
-	step top-signoff top-signoff SIGNOFF_ARGS='--release $(SIGNOFF_ARGS)' || status=1; \
+	step top-signoff top-signoff SIGNOFF_ARGS=--release || status=1; \
 	wait $$rtl || status=1; wait $$tile || status=1; wait $$scan || status=1; \
 	step power-ratios power-ratios & power=$$!; \
 	step flat-checks flat-timing flat-clock slvt-share || status=1; \

@@ -122,7 +122,7 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make clock-histogram ir-map` | clock arrivals by sink group, and the drop map of one rail, from the last flat-clock and sign-off runs |
 | `make handoff` | the hand-off folder build/handoff/fascia_attn with its manifest |
 | `make own-checks` | flat timing, flat clock, SLVT share, power ratios, latency, toggles, scan shift, four-state reset |
-| `make signoff` | the release run: the tile built, then its sign-off beside the top's build, the top's sign-off beside the scan checks, then flat timing, flat clock, SLVT share and power; each step's log and time in build/release/ |
+| `make signoff` | the release run: the tile built, then its sign-off beside the top's build, the top's sign-off beside the scan checks, then flat timing, flat clock, SLVT share and power; both sign-offs with --release, which compares the figures with the committed runs/signoff.csv; each step's log and time in build/release/ |
 
 Every result is written under `build/`.
 
