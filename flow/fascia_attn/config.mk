@@ -183,6 +183,10 @@ export FIX_STREAM_EARLY   = 406
 export FIX_SETUP_MARGIN   = 5
 export FIX_HOLD_MARGIN    = 8
 export FIX_REROUTE        = signal
+# Drivers of nets whose sinks see more than VT_SLEW at SS after the
+# metal ECO's route take the next faster flavour (slew_vt.tcl): 10 ps
+# under the limit of 320 ps, as FIX_SLEW (run R20: 320.6 ps at one pin).
+export VT_SLEW            = 310
 
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7

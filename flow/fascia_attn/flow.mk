@@ -67,7 +67,7 @@ $(TOP_BUILT_DIR)/1_2_yosys.v: $(TILE_PLACED_DIR)/1_2_yosys.v
 
 top_built_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),TILE_VIEW_DIR=$(TOP_BUILT_DIR) $(1))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-eco2 top-trim top-fix top-final top-views top-report top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-eco2 top-trim top-fix top-vt top-final top-views top-report top-picture \
   top-early top-elapsed
 
 # ------------------------------------------------------------------
@@ -102,7 +102,7 @@ top-place: top-floorplan
 # The stages below restart from the previous stage's database. They ran
 # at 14 threads in run R14 (placement at 8), and the count is pinned so
 # that a rebuild repeats them.
-top-cts top-route top-eco top-eco2 top-trim top-fix top-final top-views: ORFS_CORES = 14
+top-cts top-route top-eco top-eco2 top-trim top-fix top-vt top-final top-views: ORFS_CORES = 14
 
 top-cts: $(TOP_BUILT_FILES)
 	$(call top_built_orfs,do-cts)
@@ -139,10 +139,17 @@ top-trim: $(TOP_BUILT_FILES)
 	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-fix
 
 # Metal ECO that keeps every untouched wire: the last hold, slew and
-# stream port misses (flow/fascia_attn/fix.tcl), then fill
+# stream port misses (flow/fascia_attn/fix.tcl)
 top-fix: $(TOP_BUILT_FILES)
 	$(call top_built_orfs,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_fix \
-	  FIX_INPUT=5_2_trim.odb FIX_WIRES=5_2_eco2.odb FIX_OUTPUT=5_2_route.odb)
+	  FIX_INPUT=5_2_trim.odb FIX_WIRES=5_2_eco2.odb FIX_OUTPUT=5_2_fix.odb)
+	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-vt
+
+# Faster flavour for the drivers of nets still near the slew limit on
+# the metal ECO's route (flow/fascia_attn/slew_vt.tcl), then fill
+top-vt: $(TOP_BUILT_FILES)
+	$(call top_built_orfs,run RUN_SCRIPT=flow/fascia_attn/slew_vt.tcl RUN_LOG_NAME_STEM=5_2_vt \
+	  VT_INPUT=5_2_fix.odb VT_OUTPUT=5_2_route.odb)
 	$(call top_built_orfs,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 top-final: $(TOP_BUILT_FILES)
