@@ -146,9 +146,9 @@ top-fix: $(TOP_BUILT_FILES)
 	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-vt
 
 # Faster flavour for the drivers of nets still near the slew limit on
-# the metal ECO's route (flow/fascia_attn/slew_vt.tcl), then fill
+# the metal ECO's route, and named clock cells (flow/fascia_attn/vt_swap.tcl), then fill
 top-vt: $(TOP_BUILT_FILES)
-	$(call top_built_orfs,run RUN_SCRIPT=flow/fascia_attn/slew_vt.tcl RUN_LOG_NAME_STEM=5_2_vt \
+	$(call top_built_orfs,run RUN_SCRIPT=flow/fascia_attn/vt_swap.tcl RUN_LOG_NAME_STEM=5_2_vt \
 	  VT_INPUT=5_2_fix.odb VT_OUTPUT=5_2_route.odb)
 	$(call top_built_orfs,do-5_3_fillcell do-5_route do-5_route.sdc)
 
