@@ -116,15 +116,15 @@ signoff:
 	step() { local s=$$SECONDS name=$$1; shift; \
 	  if $(MAKE) --no-print-directory "$$@" > $(RELEASE_LOG)/$$name.log 2>&1; then r=pass; else r=FAIL; fi; \
 	  echo "$$r $$name $$((SECONDS - s)) s $$(date -u +%FT%TZ)" >> $(RELEASE_LOG)/steps.txt; test $$r = pass; }; \
-	step rtl-checks latency-check toggles-check & rtl=$$!; \
+	step rtl-checks -k latency-check toggles-check & rtl=$$!; \
 	step tile-build tile-build || status=1; \
 	step tile-signoff tile-signoff SIGNOFF_ARGS=--release & tile=$$!; \
 	step top-build top-build || status=1; \
-	step scan-checks scan-shift-tile scan-shift-top four-state-tile four-state-top & scan=$$!; \
+	step scan-checks -k scan-shift-tile scan-shift-top four-state-tile four-state-top & scan=$$!; \
 	step top-signoff top-signoff SIGNOFF_ARGS=--release || status=1; \
 	wait $$rtl || status=1; wait $$tile || status=1; wait $$scan || status=1; \
 	step power-ratios power-ratios & power=$$!; \
-	step flat-checks flat-timing flat-clock slvt-share || status=1; \
+	step flat-checks -k flat-timing flat-clock slvt-share || status=1; \
 	wait $$power || status=1; \
 	date -u +'end %FT%TZ' >> $(RELEASE_LOG)/steps.txt; cat $(RELEASE_LOG)/steps.txt; exit $$status
 
