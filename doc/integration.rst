@@ -143,22 +143,22 @@ that the neighbours arrive at these figures. A neighbour clocked d later costs d
 setup on the input stream and d of hold in the vector unit, and one clocked d earlier
 costs d of hold on the input stream and d of setup in the vector unit.
 
-The clock insertion of the final database (run R18 of the Fascia-ATTN Runs) is given in
-the following table. Every figure is a late arrival after the clk_core pin with the 5%
+The clock insertion of the final database (run R20 of the Fascia-ATTN Runs, the release
+run) is given in the following table. Every figure is a late arrival after the clk_core pin with the 5%
 OCV derate, taken by the flat clock check, and the port register figures cover all 294
 stream port registers.
 
 ======  =================  ============================  ============================
 Corner  Largest insertion  Port registers, minimum       Port registers, maximum
 ======  =================  ============================  ============================
-SS      593.6 ps           554.4 ps                      579.3 ps
-TT      470.0 ps           420.3 ps                      443.9 ps
-FF      401.7 ps           344.5 ps                      365.5 ps
+SS      592.0 ps           561.0 ps                      575.7 ps
+TT      446.6 ps           421.8 ps                      441.4 ps
+FF      378.5 ps           339.9 ps                      364.1 ps
 ======  =================  ============================  ============================
 
 The block's stream timing was checked with the neighbour at 595 ps at SS and at the
 largest insertion at TT and FF, and it passes at every corner (worst stream output hold
-+26.3 ps at FF, worst stream input setup +10.6 ps at SS).
++49.5 ps at FF, worst stream input setup +39.4 ps at SS).
 
 6 Power and IR drop
 ===================
@@ -173,15 +173,19 @@ standard-cell power on the final netlist with extracted parasitics, at SS, 0.63 
 ===============================  =============================  ========================  =====================
 Figure                           Activity                       Target                    Final netlist
 ===============================  =============================  ========================  =====================
-full load                        fascia_attn_tb +test=workload  reference                 113.5 mW
+full load                        fascia_attn_tb +test=workload  reference                 113.7 mW
 idle, clock running and no rows  fascia_attn_tb +test=idle      at most 15% of full load  3.05% of full load
 rows at half the sustained rate  fascia_attn_tb +test=halfrate  at most 60% of full load  51.02% of full load
 ===============================  =============================  ========================  =====================
 
-The SRAMs are left out of these figures and draw 20.4 mW more in each run, by their
-Liberty view. At full load the tiles take 93.2% of the standard-cell power, and clock,
-sequential and combinational cells take 21.5%, 25.0% and 51.5%, with 2.1% of leakage.
-At idle, leakage is 68.6% and the clock 26.3% of the 3.47 mW. Each activity file is the
+The figures are those of run R20, the release run. The SRAMs are left out of these
+figures and draw 20.4 mW more in each run, by their Liberty view. At full load the tiles
+take 93.0% of the standard-cell power, and clock, sequential and combinational cells
+take 21.4%, 25.0% and 51.6%, with 2.1% of leakage. At half rate the tiles take 92.1%.
+At idle, leakage is 68.5% and the clock 26.3% of the 3.47 mW. The measurement windows
+are 3.34 us (idle), 19.36 us (half rate) and 24.23 us (workload), and every one of the
+1,413,547 pins of the netlists has a toggle count in each; the STA annotated 99.84% of
+the cell pins of the analysis. Each activity file is the
 toggle count of every net of the final netlists over the run's measurement window, in
 a gate-level simulation of the bench run with seed 1, and is rebuilt byte for byte by
 make power-ratios, with its checksum committed beside the hand-off scripts.
@@ -331,14 +335,19 @@ on bits 4t and 4t+1.
 9 Open items
 ============
 
-Both levels pass the sign-off command in full, the tile in run R17 and the top in run
-R18 of the Fascia-ATTN Runs, and no sign-off item is open. The following items remain
-open for the hand-off.
+Both levels pass the sign-off command in full with --release in run R20 of the
+Fascia-ATTN Runs, the release run, and no sign-off item is open. The following items
+remain open for the hand-off; the Fascia-ATTN Release 1.0 Notes, section 3, give each
+with its reason.
 
-- The views are those of the sign-off runs (the tile's layout of run R11 and the top's
-  of run R18). A rebuild of both levels from a clean checkout, which the release
-  requires, has not been run.
-- The committed LEF and Liberty views equal the built ones (sign-off's rebuilt check,
-  run on its own). The netlists, SPEF and GDS are not committed and come from the build.
-- The power figures of section 6.1 are standard-cell power from the activity of
-  simulated bench runs on the final netlists (run R18). No silicon figure exists.
+- The SRAMs are the platform's fakeram_256x128 models with typical timing views only,
+  so every path that touches them is an estimate, and their power (20.4 mW in each
+  bench run) is what their Liberty view states. The NPU's own SRAMs replace them.
+- The power figures of section 6.1 are standard-cell power from zero-delay gate-level
+  simulation of bench runs on the final netlists (run R20), without glitch power. No
+  silicon figure exists.
+- The LEF leaves strips of about 2.2 um along the east and north edges unobstructed
+  (section 7.4).
+- The committed LEF and Liberty views equal the built ones (sign-off's rebuilt check in
+  run R20). The netlists, SPEF and GDS are not committed and come from the build and the
+  hand-off folder, whose manifest gives their checksums.

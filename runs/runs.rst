@@ -49,7 +49,10 @@ R17    attn_tile    sign-off (PASS)          +29.3     0        +5.5   0        
 R18    fascia_attn  metal ECO, routed        +10.6     0        +1.4   0         0    n/a      dc926ed
 R18    fascia_attn  sign-off (PASS)          +45.3     0        +3.1   0         0    3,407    dc926ed
 R19    attn_tile    clean-checkout trial     n/a       n/a      n/a    n/a       n/a  n/a      11d4605
-R20    attn_tile    release sign-off (PASS)  +29.3     0        +5.5   0         0    5,908    4b783a7
+R20    attn_tile    release sign-off (PASS)  +29.3     0        +5.5   0         0    5,908    3d7e1ba
+R20    fascia_attn  metal ECO, routed        +39.4     0        +7.0   0         0    n/a      4b783a7
+R20    fascia_attn  sign-off (FAIL, slew)    +72.8     0        +6.8   0         0    3,444    3d7e1ba
+R20    fascia_attn  release sign-off (PASS)  +71.2     0        +6.8    0         0    3,444    e544234
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
 
 The records below give the cause and the decision of each run.
@@ -73,4 +76,4 @@ The records below give the cause and the decision of each run.
 - R17_tile_signoff.rst: the tile's layout of run R11 signed off again with the outline goal and the longer bench.
 - R18_top_signoff.rst: the top's second ECO pass and trim built again, the metal ECO stage for the last misses, and the sign-off run that passed.
 - R19_tile_rebuild_trial.rst: the tile built again from a clean checkout up to detailed routing, compared stage by stage with the signed-off tile.
-- R20_release.rst: the release run from a clean checkout (make signoff), in parts, with each step's time and result.
+- R20_release.rst: the release run from a clean checkout (make signoff), in parts, with each step's time and result, the swap stage for the last slew and flat hold misses, and the released figures.

@@ -13,16 +13,16 @@ attn_tile,synth_cells,42120
 attn_tile,timed_endpoints,14984
 attn_tile,wire_length_um,185622
 fascia_attn,bench_row_cycles,4358
-fascia_attn,cell_area_um2,3407.01
+fascia_attn,cell_area_um2,3443.69
 fascia_attn,core_area_um2,110839
 fascia_attn,die_area_um2,113828
 fascia_attn,excepted_endpoints,292
 fascia_attn,exceptions,18
-fascia_attn,hold_slack_ns,0.003102
+fascia_attn,hold_slack_ns,0.006765
 fascia_attn,max_delays_ns,1.111
 fascia_attn,period_ns,1.111
-fascia_attn,power_mw,150.847
-fascia_attn,setup_slack_ns,0.045343
+fascia_attn,power_mw,151.032
+fascia_attn,setup_slack_ns,0.072827
 fascia_attn,synth_cells,14121
 fascia_attn,timed_endpoints,27691
-fascia_attn,wire_length_um,413000
+fascia_attn,wire_length_um,415009

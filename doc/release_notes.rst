@@ -1,0 +1,134 @@
+================================
+Fascia-ATTN Release 1.0 Notes
+================================
+
+1 Contents
+==========
+
+Release 1.0 of Fascia-ATTN is the hardened block fascia_attn, the epipolar attention
+engine of the depth NPU, on ASAP7 at 900 MHz: eight hardened tiles attn_tile (one query
+lane each), eight 256x128 SRAMs, and the top's stream loader, broadcast feeder and
+spine, result collector and APB registers. The release is the commit tagged v1.0, and
+every result of it is rebuilt by make from that commit (section 4). The release run is
+run R20 of the Fascia-ATTN Runs. The release contains the following parts.
+
+- The specification, the interface, the integration notes and the design review (doc/).
+- The bit-exact Python model with its tests and directed cases (model/, tests/).
+- The RTL of both levels (rtl/), frozen at commit 0eb08b6, and the self-checking
+  testbench (tb/).
+- The constraints of both levels in the func and shift modes (constraints/).
+- The flows of both levels from RTL to GDS (flow/): scan insertion, the top's clock
+  tree, its two ECO passes, the clock trim, the metal ECO and the slew swap.
+- The project's own checks (scripts/) and the sign-off configurations with the locked
+  limits (signoff/).
+- The LEF and Liberty views of the tile and the top at SS, TT and FF (views/), which the
+  sign-off command's rebuilt check compares with the views that the run builds.
+- The checksums of the three activity files behind the power figures
+  (scripts/handoff/activity.sha256).
+- The run records (runs/), with the release run R20 and runs/signoff.csv, the figures
+  that sign-off compares each run with.
+
+The hand-off folder (make handoff, build/handoff/fascia_attn) holds the top's GDS with
+its tiles and the SRAM views, the LEF, the Liberty views at SS, TT and FF, the netlist,
+the SDC of both modes, the SPEF at each corner, the tile's views, the power report and
+the activity files, and a manifest with each file's checksum and the commit that it was
+built from. The netlists (3.9 MB for the top and 9.8 MB for the tile), the SPEF and the
+GDS are not committed; they come from the build, and the manifest gives their checksums.
+
+2 Closed
+========
+
+Both levels pass the sign-off command with --release in run R20, from a clean checkout:
+the tile with all 28 checks that apply and the top with all 30, and signoff/pending is
+empty. The release covers the following items of the requirements; the README's table
+gives each figure with its run and commit.
+
+- Function: the full-size RTL of both levels, bit-exact against the model in every bench
+  run; row time 4,358 cycles at D = 255 (limit 4,400); group latency 31 cycles (limit
+  44); no operand toggle on masked or invalid keys.
+- Verification: line and branch coverage 100% at both levels; mutants caught 96.7% of
+  the full draw and 85.0% of the control draw at the top, 93.3% and 85.0% at the tile;
+  the RTL assertions in every bench run; gate-level simulation in sign-off.
+- Timing: sign-off setup and hold met at SS, TT and FF in the func and shift modes at
+  both levels (top: setup +71.2 ps at SS, hold +6.8 ps at FF); the project's flat
+  timing of all eight tiles with the top, and its flat clock check (insertion, balance
+  skew, stream port window), both pass at SS, TT and FF.
+- Layout: DRC and LVS clean at both levels; static IR drop 0.24% in the tile and 1.21%
+  in the top; the top's die of 113,828 um2 within the goal of 114,400 um2; SLVT share
+  under 1% of cells at both levels.
+- Test: 36 scan chains (four a tile, four of the top), each flushed through in a
+  gate-level shift simulation; no unknown control output after reset in a four-state
+  simulation.
+- Power: idle 3.05% and half rate 51.02% of full load (limits 15% and 60%), standard
+  cells at SS on the final netlists with extracted parasitics.
+- Hand-off: views of both levels, integration notes, and the hand-off folder with its
+  manifest.
+
+3 Open
+======
+
+The items listed below are open in release 1.0. None of them is a sign-off item.
+
+- The SRAMs are the platform's fakeram_256x128 models, whose timing views are typical
+  only, so sign-off calls every path that touches them an estimate, and their power is
+  what their Liberty view states. The SRAMs of the NPU's memory compiler must replace
+  them, with their own views, before tape-out.
+- Power is standard-cell power from zero-delay gate-level simulation of bench runs, so
+  glitch power is left out. No silicon figure exists.
+- The top's control mutant 96 (u_tile0.first_acc stuck at 0) survives in run R20's
+  release sign-off. It changes only when the normalizer's clock gate opens (8 openings
+  fewer in 2,919 in the workload run, run R15), and the mutant tool proved it equivalent
+  in some runs (R16) and not in others (R18, R20); why is not known. The control draw's
+  85.0% holds with it as a survivor.
+- The tile's clock tree stage did not repeat byte for byte in the clean-checkout trial
+  run R19 (one cell 0.324 um apart), and did in runs R11 and R20; the cause is not known.
+  A rebuild may therefore give a tile that differs from the released one in a few cells
+  and must pass sign-off on its own.
+- The release run R20 ran in parts, since the session that started it ended: make
+  signoff built both levels to GDS, and the top's sign-off and the checks after it were
+  run target by target in the same checkout. In between, the swap stage (make top-vt)
+  was added to the flow for one slew miss and the flat hold misses (Fascia-ATTN Runs, run R20),
+  and the top's final stages ran again from the metal ECO's database. A single
+  uninterrupted make signoff of the released commit has not been run.
+- The lock check of sign-off is not applicable in a checkout that has no locked limits
+  beside it, as the release folder had; the lock comparison passed in the working
+  repository on the same files.
+- The LEF abstract leaves strips of about 2.2 um along the east and north edges of the
+  die unobstructed (Fascia-ATTN Integration Notes, section 7.4).
+- The top's flow carries the flat hold margin by hand: its own timing reads tile-to-top
+  paths by the tile's Liberty view, which run R20 found 24 ps more optimistic than flat
+  timing on one path, and the swap stage names the clock cell that mends it. A flow
+  change that moves the conveyor's clock groups needs flat timing again.
+- The flat hold margins are thin: +5.0, +4.6 and +2.8 ps at SS, TT and FF, on paths
+  from tile 0's result registers into the collector's write register (run R20).
+- The netlists, SPEF and GDS are not committed (section 1).
+
+4 Rebuilding
+============
+
+From a clean checkout of v1.0, with build/ empty, the following commands rebuild every
+result. build/ may be a link to a folder elsewhere, which needs about 40 GB.
+
+::
+
+   make signoff
+   make handoff
+
+make signoff builds the tile, runs its sign-off beside the top's build, runs the top's
+sign-off beside the scan checks, and then flat timing, flat clock, the SLVT share and
+the power ratios. Both sign-offs run with --release, which runs every check, lets
+nothing stay open, and compares the main figures with runs/signoff.csv.
+build/release/steps.txt lists each step with its result and time; the target fails if
+any step failed. The tools are those named in the README. By the step times of run R20,
+the whole run takes about 8 hours on 15 cores: the tile's build about 1 h 45 min, the
+top's about 4 h 20 min with the swap stage (the tile's sign-off, 14 minutes, runs beside
+it), the top's sign-off about 65 minutes, and the power ratios and flat checks after it
+about an hour.
+
+The make signoff target cannot be resumed: its stages from the top's clock tree on run
+again when it is started. A run that stops part way is continued target by target in
+the same checkout and build folder (make top-signoff SIGNOFF_ARGS=--release, then make
+power-ratios and make flat-timing flat-clock slvt-share), as run R20 was. After a
+change that moves the sign-off figures, the record is written first in a run of its own
+(make top-signoff SIGNOFF_ARGS=--record) and committed, since a release run only
+compares with it.

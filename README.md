@@ -12,88 +12,89 @@ in `model/`.
 
 ## Status
 
-Both levels pass the sign-off command in full. The tile `attn_tile` passed in run R17
-(commit af9c630, on the layout of run R11). The top `fascia_attn` passed in run R18
-(commit dc926ed): its routed database is the second ECO pass of run R16 built again,
-with the threshold voltage trim of the clock and a metal ECO stage (make top-fix) that
-splits the one long pclk leaf and the one long signal net, and repairs setup and hold
-against the block's constraints and against the stream neighbour as flat timing models
-it, then routes the signal nets again with the clock wires kept. The project's own
-flat timing (SS, TT and FF), flat clock, SLVT share and top scan shift checks pass on
-that database too. signoff/pending is empty. The RTL is frozen at commit 0eb08b6
-(specification, section 12); later RTL changes need a reason from a report, a review or
-a failing test. The figures below name their run and commit.
+Release 1.0 (tag v1.0). Both levels pass the sign-off command in full with --release in
+the release run R20, which rebuilt both levels from RTL to GDS from a clean checkout
+with an empty build folder. The tile `attn_tile` passed all 28 checks that apply; its
+layout repeats run R11 byte for byte up to the final database. The top `fascia_attn`
+passed all 30; its layout comes from the committed flow: the clock tree with the LVT
+H-tree, two ECO passes on extracted wires, the clock trim, the metal ECO (make top-fix)
+and the threshold voltage swap stage (make top-vt) for the last slew and flat hold
+misses. The project's own checks (flat timing and flat clock of all eight tiles with the
+top, SLVT share, scan shift, four-state reset, power ratios, group latency, operand
+toggles) pass on the released databases. signoff/pending is empty. The RTL is frozen at commit 0eb08b6
+(specification, section 12). The figures below are those of run R20 at commit e544234,
+unless a row names another run; the Fascia-ATTN Release 1.0 Notes (in doc/) list what 1.0 holds and
+what is open.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R18, dc926ed |
-| Group latency (latency-check) | at most 44 cycles | 31 (COLUMNS 16), 32 (COLUMNS 8) | latency-check, 3de5b38 |
-| Operand toggles on masked and invalid keys (toggles-check) | none | 0 on 64,325 masked slots each | toggles-check, 3de5b38 |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% (tile and top) | R17, af9c630; R18, dc926ed |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 85.0% (R18; the control survivor first_acc stuck at 0 was proved equivalent in R16, 90.0%, and not in R18), tile 93.3% / 85.0% | R18, dc926ed; R17, af9c630 |
-| Tile full sign-off | SIGNOFF PASS | PASS | R17, af9c630 |
-| Tile setup / hold slack, sign-off | at least 0 | +29.3 ps (SS) / +5.5 ps (FF) | R17, af9c630 |
-| Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 48.5 ps / 261.9 ps | R17, af9c630 |
-| Tile static IR drop | at most 0.8% | 0.24% | R17, af9c630 |
-| Tile die area (goal) | at most 9,750 um2 | 9,702 um2 | R17, af9c630 |
-| Tile cells (synthesized) | at most 56,000 (plan 28,000) | 42,120 | R09, 0eb08b6 |
+| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R20, e544234 |
+| Group latency (latency-check) | at most 44 cycles | 31 (COLUMNS 16), 32 (COLUMNS 8) | R20, 4b783a7 |
+| Operand toggles on masked and invalid keys (toggles-check) | none | 0 on 64,325 masked slots each | R20, 4b783a7 |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% (tile and top) | R20 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 85.0%, tile 93.3% / 85.0% (survivors and their analysis: runs R15 and R20) | R20 |
+| Tile full sign-off, --release | SIGNOFF PASS | PASS, 28 checks | R20, 3d7e1ba |
+| Tile setup / hold slack, sign-off | at least 0 | +29.3 ps (SS) / +5.5 ps (FF) | R20, 3d7e1ba |
+| Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 48.5 ps / 261.9 ps | R17, af9c630 (the same layout as R20's) |
+| Tile static IR drop | at most 0.8% | 0.24% | R20, 3d7e1ba |
+| Tile die area (goal) | at most 9,750 um2 | 9,702 um2 | R20, 3d7e1ba |
+| Tile cells (synthesized) | at most 56,000 (plan 28,000) | 42,120 | R20, 3d7e1ba |
 | Tile starting utilization | 58% | 58.01% | R09, 0eb08b6 |
 | Top flat starting utilization | 52% | 52.0% | R14, dc6e54c |
-| Top die area (goal) | at most 114,400 um2 | 113,828 um2 | R18, dc926ed |
+| Top die area (goal) | at most 114,400 um2 | 113,828 um2 | R20, e544234 |
 | Tile channels | at most 12 um | 4.0 um | R14, dc6e54c |
-| SLVT share, tile / top (slvt-share) | at most 32% | 0.27% / 0.60% of cells (0.33% / 0.35% of area) | R17, af9c630; R18, dc926ed |
-| Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains (R13) and 36 chains (R18) | R13, c8cf408; R18, dc926ed |
-| Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass | 3de5b38 |
-| Top full sign-off | SIGNOFF PASS | PASS, 29 checks passed | R18, dc926ed |
-| Top setup / hold slack, sign-off | at least 0 | +45.3 ps (SS) / +3.1 ps (FF) | R18, dc926ed |
-| Top static IR drop | at most 2.2% | 1.21% VDD (7.6 mV) / 1.17% VSS | R18, dc926ed |
-| Top port skew / clock pin slew at TT, sign-off | 55.6 ps / 60 ps | 20.2 ps / 48.8 ps | R18, dc926ed |
-| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 593.6 ps | R18, dc926ed |
-| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 54.3 / 59.0 / 81.2 ps across the block at SS / TT / FF; 48.5 ps within a tile at SS | R18, dc926ed |
-| Stream port register window (flat-clock) | 550 to 595 ps | 554.4 to 579.3 ps, none outside | R18, dc926ed |
-| Flat timing (flat-timing) | met at SS, TT and FF | setup +10.6 / +170.2 / +247.8 ps, hold +20.8 / +13.8 / +3.1 ps at SS / TT / FF; stream output hold +26.3 ps at FF | R18, dc926ed |
-| Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.05% / 51.02% (full load 113.5 mW of standard cells) | R18, dc926ed |
+| SLVT share, tile / top (slvt-share) | at most 32% | 0.27% / 0.57% of cells (0.33% / 0.35% of area) | R20, e544234 |
+| Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains in 1,429 shift cycles and 36 chains in 2,192 | R20, 3d7e1ba |
+| Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass, control outputs known from cycle 164 | R20, 3d7e1ba |
+| Top full sign-off, --release | SIGNOFF PASS | PASS, 30 checks | R20, e544234 |
+| Top setup / hold slack, sign-off | at least 0 | +71.2 ps (SS) / +6.8 ps (FF) | R20, e544234 |
+| Top static IR drop | at most 2.2% | 1.21% VDD (7.6 mV) / 1.17% VSS | R20, e544234 |
+| Top port skew / clock pin slew, sign-off | 55.6 ps / 60 ps | 24.0 ps (FF; 22.0 at TT) / 44.7 ps at TT; worst signal slew 311.2 ps (limit 320) | R20, e544234 |
+| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 592.0 ps | R20, e544234 |
+| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 80.6 / 49.3 / 64.9 ps across the block at SS / TT / FF; 48.5 ps within a tile at SS | R20, e544234 |
+| Stream port register window (flat-clock) | 550 to 595 ps | 561.0 to 575.7 ps (mean 567.7), none outside | R20, e544234 |
+| Flat timing (flat-timing) | met at SS, TT and FF | setup +39.4 / +208.2 / +283.8 ps, hold +5.0 / +4.6 / +2.8 ps at SS / TT / FF; stream input setup +39.4 ps at SS, stream output hold +49.5 ps at FF | R20, e544234 |
+| Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.05% / 51.02% (full load 113.7 mW of standard cells) | R20, e544234 |
 
 ![Routed top](doc/images/fascia_attn_final.png)
 
-*The routed top (run R18), M4 and M5 shown: SRAM banks at the west end, the stream logic
+*The routed top (run R20), M4 and M5 shown: SRAM banks at the west end, the stream logic
 between them, eight tiles in two rows with the spine of 17.3 um between them.*
 
-![VSS drop](doc/images/fascia_attn_ir_vss_r18.png)
+![VSS drop](doc/images/fascia_attn_ir_vss_r20.png)
 
-*The VSS drop of run R18 (7.4 mV, 1.17%; VDD 1.21%), drawn by make ir-map from the
+*The VSS drop of run R20 (7.38 mV, 1.17%; VDD 1.21%), drawn by make ir-map from the
 sign-off run's voltage file. Tiles and SRAMs are single nodes of the analysis, painted
 with their node's drop. Run R14's map (8.5%) is in the specification, section 8.4.*
 
-![Clock arrivals](doc/images/fascia_attn_clock_groups_r18.png)
+![Clock arrivals](doc/images/fascia_attn_clock_groups_r20.png)
 
-*Late clock arrivals at SS by sink group (run R18), drawn by make clock-histogram from
+*Late clock arrivals at SS by sink group (run R20), drawn by make clock-histogram from
 flat-clock's files. The lines mark the stream port window of 550 to 595 ps.*
 
 Closed: the specification and its review tables (doc/, with the review of the changed
 plan, DR-21 to DR-28), the reference model with its tests and directed cases, the
 full-size RTL of both levels, the self-checking testbench with coverage and mutants (in
-CI), both levels from RTL to GDS with SIGNOFF PASS (tile R17, top R18), the top's scan
-chains, clock tree, ECO passes, clock trim and metal ECO, the LEF and Liberty views of
-both levels at SS, TT and FF (make tile-views-final, make top-views), the top's power
-grid, the skew definition (a balance figure read as sign-off reads clock skew,
-established on the tile at 48.45 ps against sign-off's 48.45 ps), the hand-off folder
-(make handoff, with the activity checksums of run R18), the integration notes
-(doc/integration.rst), and the own checks for flat timing, flat clock, group latency, operand
-toggles, four-state reset, scan shift, SLVT share and the idle and half-rate power
-ratios.
+CI), both levels from RTL to GDS with SIGNOFF PASS under --release from a clean checkout
+(run R20), the top's scan chains, clock tree, ECO passes, clock trim, metal ECO and
+threshold voltage swap stage, the LEF and Liberty views of both levels at SS, TT and FF
+(views/, equal to the rebuilt ones), the top's power grid, the skew definition (a
+balance figure read as sign-off reads clock skew, established on the tile at 48.45 ps
+against sign-off's 48.45 ps), the idle and half-rate power figures on the released
+databases with the checksums of their activity files, the hand-off folder (make
+handoff), the Fascia-ATTN Integration Notes, the Fascia-ATTN Release 1.0
+Notes, and the own checks for flat timing, flat clock, group latency,
+operand toggles, four-state reset, scan shift, SLVT share and the power ratios.
 
-Open: the release 1.0 run R20 (make signoff from a clean checkout of commit 4b783a7,
-started 2026-12-26) is part way, stopped by the end of the session that started it.
-Its tile repeats the signed-off tile (run R11) byte for byte up to the final database,
-its LEF and Liberty views equal the committed ones, and its sign-off passed with run
-R17's figures (27 checks). Its top repeats run R18 through placement and differs from
-the clock tree on, since run R18's tree predates the LVT H-tree buffers of the committed
-flow; the top was built to GDS with its views (4 h 8 min). The top's sign-off, the own
-checks, the power figures on the released databases, the hand-off folder and
-the release notes remain, and the figures in the table above are those of runs R17 and
-R18 until then. The top's control mutant first_acc stuck at 0 in tile 0 survives in run
-R18, where the mutant tool did not prove it equivalent as it did in run R16.
+Open (each with its reason in the Fascia-ATTN Release 1.0 Notes, section 3): the SRAMs are the
+platform's fakeram_256x128 models with typical timing views only; power leaves out
+glitches and no silicon figure exists; the top's control mutant 96 (first_acc stuck at
+0 in tile 0, power only) survives in run R20, where the mutant tool did not prove it
+equivalent as it did in run R16; the tile's clock tree stage did not repeat byte for byte
+in run R19; run R20 ran in parts, with the swap stage added between them, so one
+uninterrupted make signoff of the released commit has not been run; the lock check is
+not applicable outside the working repository; the LEF leaves 2.2 um strips at the east
+and north edges unobstructed; the flat hold margins are thin (+2.8 ps at FF).
 
 ## Tools
 
@@ -118,7 +119,7 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make tile-gate top-gate` | open timing setup, illegal placement and floating supplies of the placed levels |
 | `make tile-build top-build` | each level from RTL to GDS, with its LEF and Liberty views at SS, TT and FF (build/flow/LEVEL/views); the netlist, SPEF and SDC are in the flow's results |
 | `make tile-signoff top-signoff` | the sign-off command on each level, in build/signoff/ |
-| `make top-eco top-eco2 top-trim top-fix` | the top's ECO passes, clock trim and metal ECO, each from the database of the step before |
+| `make top-eco top-eco2 top-trim top-fix top-vt` | the top's ECO passes, clock trim, metal ECO and threshold voltage swap stage, each from the database of the step before |
 | `make clock-histogram ir-map` | clock arrivals by sink group, and the drop map of one rail, from the last flat-clock and sign-off runs |
 | `make handoff` | the hand-off folder build/handoff/fascia_attn with its manifest |
 | `make own-checks` | flat timing, flat clock, SLVT share, power ratios, latency, toggles, scan shift, four-state reset |
