@@ -71,6 +71,8 @@ if {$stage eq "6_final"} {
 write_timing_model -library_name ${design}_$view_name -cell_name $design \
   $view_dir/${design}_$view_name.lib
 if {![info exists ::env(VIEW_LEF)] || $::env(VIEW_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/${design}_bbox.lef
+  exec python3 flow/common/abstract_lef.py $::env(TECH_LEF) $::env(RESULTS_DIR)/${design}_bbox.lef \
+    $::env(RESULTS_DIR)/$design.lef >@ stdout
 }
 utl::report "Wrote $view_dir/${design}_$view_name.lib from $stage."
