@@ -4,11 +4,10 @@
 # ------------------------------------------------------------------
 # write_abstract_lef obstructs the bounding box of the shapes that it
 # finds, which left strips of about 2.2 um open at the top's east and
-# north edges. Each implant layer that it names and every metal up to the
-# highest one is obstructed here over the whole die, less an opening
-# around each pin shape on that layer. The opening is grown by the
-# layer's spacing, so that a wire on the pin keeps its distance from the
-# obstruction.
+# north edges. Every implant layer and every metal up to the highest one
+# used is obstructed here over the whole die, less an opening around each
+# pin shape on that layer. The opening is grown by the layer's spacing,
+# so that a wire on the pin keeps its distance from the obstruction.
 # Usage: python3 abstract_lef.py TECH.lef SOURCE.lef TARGET.lef
 
 import re
@@ -27,6 +26,7 @@ def fail(message):
 # The plain SPACING rule, or the largest entry of a spacing table, which
 # is the wide-strap spacing that the supply pins need.
 spacing = {}
+implants = []
 layer = None
 table = None
 quoted = False
@@ -37,6 +37,8 @@ for line in open(tech_path):
         continue
     if words[:1] == ["LAYER"] and len(words) == 2:
         layer = words[1]
+    elif layer and words == ["TYPE", "IMPLANT", ";"]:
+        implants.append(layer)
     elif words[:1] == ["END"] and len(words) == 2 and words[1] == layer:
         layer = None
     elif layer and words[:1] == ["SPACINGTABLE"]:
@@ -86,10 +88,13 @@ for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M 
 if not pins:
     fail("no pin shapes")
 
-# Every metal from M1 up to the highest one obstructed or pinned, so that
-# the placed block's abstract equals the routed one's.
-highest = max(int(name[1:]) for name in layers + list(pins) if re.fullmatch(r"M\d+", name))
-layers = [name for name in layers if not re.fullmatch(r"M\d+", name)] + [f"M{index}" for index in range(1, highest + 1)]
+# Every implant layer of the technology and every metal up to the
+# highest one obstructed or pinned, so that the placed block's abstract
+# equals the routed one's.
+metals = [int(name[1:]) for name in layers + list(pins) if re.fullmatch(r"M\d+", name)]
+if not implants or not metals:
+    fail("no implant layer in the technology or no metal in the block")
+layers = implants + [f"M{index}" for index in range(1, max(metals) + 1)]
 
 
 # ------------------------------------------------------------------
