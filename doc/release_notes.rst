@@ -8,7 +8,7 @@ Fascia-ATTN Release 1.0 Notes
 Release 1.0 of Fascia-ATTN is the hardened block fascia_attn, the epipolar attention
 engine of the depth NPU, on ASAP7 at 900 MHz: eight hardened tiles attn_tile (one query
 lane each), eight 256x128 SRAMs, and the top's stream loader, broadcast feeder and
-spine, result collector and APB registers. The release is the commit tagged v1.0, and
+spine, result collector and APB registers. The release is commit 67c7092 on main, and
 every result of it is rebuilt by make from that commit (section 4). The release run is
 run R20 of the Fascia-ATTN Runs. The release contains the following parts.
 
@@ -106,7 +106,7 @@ The items listed below are open in release 1.0. None of them is a sign-off item.
 4 Rebuilding
 ============
 
-From a clean checkout of v1.0, with build/ empty, the following commands rebuild every
+From a clean checkout of commit 67c7092, with build/ empty, the following commands rebuild every
 result. build/ may be a link to a folder elsewhere, which needs about 40 GB.
 
 ::

@@ -12,7 +12,7 @@ in `model/`.
 
 ## Status
 
-Release 1.0 (tag v1.0). Both levels pass the sign-off command in full with --release in
+Release 1.0 is commit 67c7092. Both levels pass the sign-off command in full with --release in
 the release run R20, which rebuilt both levels from RTL to GDS from a clean checkout
 with an empty build folder. The tile `attn_tile` passed all 28 checks that apply; its
 layout repeats run R11 byte for byte up to the final database. The top `fascia_attn`
