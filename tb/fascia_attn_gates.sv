@@ -24,8 +24,8 @@ module normalizer_gate_check #(
 
   // cycles from a slot at the pin to the copy stage, and from there
   // to res_valid (normalize 9, result 1)
-  localparam int COPY_STAGE    = 9;
-  localparam int GROUP_CYCLES  = 10;
+  localparam int COPY_STAGE   = 9;
+  localparam int GROUP_CYCLES = 10;
 
   // ------------------------------------------------------------------
   // Gate pulses
@@ -51,19 +51,19 @@ module normalizer_gate_check #(
   // ------------------------------------------------------------------
   // Tile state from its pins
   // ------------------------------------------------------------------
-  logic [COPY_STAGE-1:0] first_stage  = '0;
-  logic [COPY_STAGE-1:0] last_stage   = '0;
-  int                    busy_cycles  = 0;
-  bit                    result_due   = 0;
-  bit                    tile_reset   = 0;
-  bit                    reset_seen   = 0;
-  bit                    first_pin    = 0;
-  bit                    last_pin     = 0;
-  bit                    reset_pin    = 1;
-  realtime               sample_time  = 0;
-  bit                    required     = 0;
-  bit                    first_alone  = 0;
-  string                 cause        = "";
+  logic [COPY_STAGE-1:0] first_stage    = '0;
+  logic [COPY_STAGE-1:0] last_stage     = '0;
+  int                    busy_cycles    = 0;
+  bit                    result_due     = 0;
+  bit                    tile_reset     = 0;
+  bit                    reset_seen     = 0;
+  bit                    first_pin      = 0;
+  bit                    last_pin       = 0;
+  bit                    reset_pin      = 1;
+  realtime               sample_time    = 0;
+  bit                    required       = 0;
+  bit                    first_alone    = 0;
+  string                 cause          = "";
   longint                root_seen      = 0;
   longint                normalize_seen = 0;
 
