@@ -68,8 +68,96 @@ if {$stage eq "6_final"} {
 # ------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------
-write_timing_model -library_name ${design}_$view_name -cell_name $design \
-  $view_dir/${design}_$view_name.lib
+set view_lib $view_dir/${design}_$view_name.lib
+write_timing_model -library_name ${design}_$view_name -cell_name $design $view_lib
+
+# ------------------------------------------------------------------
+# Early clock-to-output
+# ------------------------------------------------------------------
+# write_timing_model gives each clock-to-output arc the late arrival
+# alone, at the upper end of the cells' pin capacitance ranges, and the
+# level above reads that one value for hold as well. Run R20's tile
+# outputs came 36 ps later at SS than their early arrival, and sign-off
+# read +23.3 ps on hold paths into the collector that flat timing has at
+# -1.0 ps. Each arc is moved down to the early arrival of its output,
+# found here under the model's own conditions (no derates, port loads or
+# port delays). Setup through the outputs then reads the early arrival
+# too, which flat timing covers. The clock pin takes an ideal edge here,
+# so the arcs come about 15 ps early at SS against the top's clock slew,
+# which errs toward hold.
+unset_timing_derate
+set_load 0 [all_outputs]
+
+proc view_arrival {side transition port clock_port} {
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $clock_port} {
+        lappend clocks $clock
+      }
+    }
+  }
+  if {![llength $clocks]} {
+    return ""
+  }
+  set ends [find_timing_paths -path_delay $side -from $clocks -${transition}_to $port -unconstrained \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return ""
+  }
+  return [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
+}
+
+set handle [open $view_lib]
+set lines [split [read $handle] "\n"]
+close $handle
+
+set pin ""
+set arc ""
+set table ""
+set moved 0
+set shifts {}
+set rewritten {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set arc ""
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set arc ""
+    set related ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> arc]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> group]} {
+    set table [expr {$group eq "cell_rise" ? "rise" : "fall"}]
+  } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+    set table ""
+  } elseif {$table ne "" && $arc in {rising_edge falling_edge} && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+    set port [get_ports $pin]
+    set late [view_arrival max $table $port $related]
+    set early [view_arrival min $table $port $related]
+    if {$late eq "" || $early eq ""} {
+      utl::error FLW 922 "No path from $related to $pin ($table) for its early clock-to-output."
+    }
+    set shift [expr {$late - $early}]
+    set shifted {}
+    foreach value [split $values ","] {
+      lappend shifted [format %.5f [expr {[string trim $value] - $shift}]]
+    }
+    set line "$head[join $shifted ,]$tail"
+    lappend shifts $shift
+    incr moved
+    set table ""
+  }
+  lappend rewritten $line
+}
+if {!$moved} {
+  utl::error FLW 923 "No clock-to-output arc in $view_lib."
+}
+set handle [open $view_lib w]
+puts -nonewline $handle [join $rewritten "\n"]
+close $handle
+utl::report [format "Early clock-to-output: %d tables moved down by %.1f to %.1f ps." \
+  $moved [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+
 if {![info exists ::env(VIEW_LEF)] || $::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
 }
