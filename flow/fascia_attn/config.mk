@@ -184,19 +184,9 @@ export FIX_SETUP_MARGIN   = 5
 export FIX_HOLD_MARGIN    = 8
 export FIX_REROUTE        = signal
 # Drivers of nets whose sinks see more than VT_SLEW at SS after the
-# metal ECO's route take the next faster flavour (slew_vt.tcl): 10 ps
+# metal ECO's route take the next faster flavour (vt_swap.tcl): 10 ps
 # under the limit of 320 ps, as FIX_SLEW (run R20: 320.6 ps at one pin).
 export VT_SLEW            = 310
-# Clock cells that take the next faster flavour (vt_swap.tcl). Run R20's
-# flat timing found hold misses from u_tile7's result registers into
-# u_collector's conveyor stage 7 at SS (-1.0 ps, three endpoints among the
-# five worst) and TT (-0.3 ps); the data path is the tile's output buffer
-# and a top wire. The ECO's delay buffer ahead of that stage's clock gate,
-# clk_delay_88_buffer (BUFx2 RVT, 77.4 ps at SS), taken to LVT in a flat
-# timing session by replace_cell: into the stage -0.96 to +14.5 ps hold at
-# SS and +5.3 to +12.5 ps at FF, out of the stage unchanged (+55.9 and
-# +16.1 ps), setup into it +728.5 to +715.2 ps at SS.
-export VT_CLOCK_CELLS     = clk_delay_88_buffer
 
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M7

@@ -1,25 +1,17 @@
 # ------------------------------------------------------------------
 # vt_swap.tcl
-# Threshold voltage swaps after the metal ECO: the drivers of the last
-# slow nets, and named clock cells
+# Faster drivers for the last slow nets after the metal ECO
 # ------------------------------------------------------------------
 # Run through ORFS ('make run') on the metal ECO's routed database
-# (VT_INPUT, written to VT_OUTPUT). Each swap gives a cell the next
-# faster flavour (RVT to LVT, LVT to SLVT; flops, clock gates and the
-# rest of DONT_USE_CELLS are never taken). The flavours share one
-# footprint, so no wire changes and the extracted parasitics stay valid.
-#  - A signal net whose sinks see more than VT_SLEW at any loaded corner
-#    gets a faster driver. Reason: after the metal ECO's own route, run
-#    R20's sign-off found one pin over the slew limit of 320 ps at SS
-#    (u_spine/g_pair[3].u_stage/mid_data[225] D, 320.6 ps), which the
-#    metal ECO's extraction after its route showed too (320.62 ps).
-#  - Each cell named in VT_CLOCK_CELLS is swapped; a name that is not in
-#    the database stops the stage. Reason: run R20's flat timing found
-#    hold misses from tile 7's result registers into the collector's
-#    conveyor stage 7 (-1.0 ps at SS, -0.3 ps at TT), which the top's
-#    own timing, on the tile's Liberty view, reads as +23.3 ps at SS.
-#    The data path holds no top cell, so the stage's clock comes
-#    earlier instead (see config.mk).
+# (VT_INPUT, written to VT_OUTPUT). A signal net whose sinks see more
+# than VT_SLEW at any loaded corner gets the next faster flavour of its
+# driver (RVT to LVT, LVT to SLVT; flops, clock gates and the rest of
+# DONT_USE_CELLS are never taken). The flavours share one footprint, so
+# no wire changes and the extracted parasitics stay valid. Reason: after
+# the metal ECO's own route, run R20's sign-off found one pin over the
+# slew limit of 320 ps at SS (u_spine/g_pair[3].u_stage/mid_data[225] D,
+# 320.6 ps), which the metal ECO's extraction after its route showed too
+# (320.62 ps).
 # The parasitics are those that the metal ECO extracted after it wrote
 # its database; an extraction in this session would drop the router's
 # patches from the database written here (see clock_trim.tcl).
@@ -114,23 +106,6 @@ foreach net [$block getNets] {
     [$inst getName] $from [$twin getName]]
 }
 utl::report "slew vt: $swapped drivers swapped, [llength $left] nets without a faster driver"
-
-set clock_swapped 0
-foreach name $::env(VT_CLOCK_CELLS) {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 969 "VT_CLOCK_CELLS names $name, which is not in the database."
-  }
-  set twin [vt_twin [$inst getMaster]]
-  if {$twin eq ""} {
-    utl::error FLW 970 "VT_CLOCK_CELLS names $name ([[$inst getMaster] getName]), which has no faster flavour to take."
-  }
-  set from [[$inst getMaster] getName]
-  $inst swapMaster $twin
-  incr clock_swapped
-  utl::report "clock vt: $name $from to [$twin getName]"
-}
-utl::report "clock vt: $clock_swapped cells swapped"
 
 # The same parasitics after the swap
 foreach net [$block getNets] {
