@@ -74,32 +74,35 @@ write_timing_model -library_name ${design}_$view_name -cell_name $design $view_l
 # ------------------------------------------------------------------
 # Early clock-to-output
 # ------------------------------------------------------------------
-# write_timing_model gives each clock-to-output arc the late arrival
-# alone, at the upper end of the cells' pin capacitance ranges, and the
-# level above reads that one value for hold as well. Run R20's tile
-# outputs came 36 ps later at SS than their early arrival, and sign-off
-# read +23.3 ps on hold paths into the collector that flat timing has at
-# -1.0 ps. Each arc is moved down to the early arrival of its output,
-# found here under the model's own conditions (no derates, port loads or
-# port delays). Setup through the outputs then reads the early arrival
-# too, which flat timing covers. The clock pin takes an ideal edge here,
-# so the arcs come about 15 ps early at SS against the top's clock slew,
-# which errs toward hold.
+# write_timing_model gives each clock-to-output arc one table over the
+# output load, the late arrival at an ideal clock edge, and the level
+# above reads that one value for hold as well. Inside the tile the late
+# arrival takes the upper end of the cells' pin capacitance ranges: run
+# R20's result outputs came 36 ps after their early arrival at SS, and
+# sign-off read +23.3 ps on hold paths into the collector that flat
+# timing has at -1.0 ps. Each table is therefore replaced by the early
+# arrival over the clock pin's slew and the output load, found here
+# under the model's own conditions (no derates, port loads or port
+# delays), and each clock pin gets its early and late load as a range.
+# Setup through the outputs then reads the early arrival too, which
+# flat timing covers.
 unset_timing_derate
 set_load 0 [all_outputs]
+set view_slews {0 30 60 90 150}
 
-proc view_arrival {side transition port clock_port} {
-  set clocks {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      if {[get_full_name $source] eq $clock_port} {
-        lappend clocks $clock
-      }
+# clock ports, with the clocks that each one carries
+set view_clocks [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {[llength [get_ports -quiet $name]]} {
+      dict lappend view_clocks $name $clock
     }
   }
-  if {![llength $clocks]} {
-    return ""
-  }
+}
+set clock_ports [get_ports [dict keys $view_clocks]]
+
+proc view_arrival {side transition port clocks} {
   set ends [find_timing_paths -path_delay $side -from $clocks -${transition}_to $port -unconstrained \
     -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} {
@@ -112,51 +115,110 @@ set handle [open $view_lib]
 set lines [split [read $handle] "\n"]
 close $handle
 
+# clock-to-output tables of the model, and the load axis of each template
+set tables {}
+set axes [dict create]
 set pin ""
 set arc ""
-set table ""
-set moved 0
-set shifts {}
-set rewritten {}
 foreach line $lines {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  if {[regexp {^\s*lu_table_template\(([^)]+)\)} $line -> template]} {
+  } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> axis] && $pin eq ""} {
+    dict set axes $template $axis
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set arc ""
   } elseif {[regexp {^\s*timing\(\)} $line]} {
     set arc ""
-    set related ""
   } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)";} $line -> related]} {
   } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> arc]} {
-  } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> group]} {
-    set table [expr {$group eq "cell_rise" ? "rise" : "fall"}]
-  } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
-    set table ""
-  } elseif {$table ne "" && $arc in {rising_edge falling_edge} && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
-    set port [get_ports $pin]
-    set late [view_arrival max $table $port $related]
-    set early [view_arrival min $table $port $related]
-    if {$late eq "" || $early eq ""} {
-      utl::error FLW 922 "No path from $related to $pin ($table) for its early clock-to-output."
+  } elseif {$arc in {rising_edge falling_edge} && [regexp {^\s*cell_(rise|fall)\(([^)]+)\)} $line -> edge template]} {
+    if {![dict exists $axes $template]} {
+      utl::error FLW 922 "The clock-to-output of $pin ($edge) has no load table."
     }
-    set shift [expr {$late - $early}]
-    set shifted {}
-    foreach value [split $values ","] {
-      lappend shifted [format %.5f [expr {[string trim $value] - $shift}]]
+    lappend tables [list $pin $related $edge]
+  }
+}
+if {![llength $tables]} {
+  utl::error FLW 923 "No clock-to-output arc in $view_lib."
+}
+
+# late arrival at an ideal edge, as the model was written, and the
+# early one at each clock slew
+foreach table $tables {
+  lassign $table pin related edge
+  if {![dict exists $view_clocks $related]} {
+    utl::error FLW 924 "$pin is clocked by $related, which carries no clock."
+  }
+  set late($table) [view_arrival max $edge [get_ports $pin] [dict get $view_clocks $related]]
+}
+foreach slew $view_slews {
+  set_input_transition $slew $clock_ports
+  foreach table $tables {
+    lassign $table pin related edge
+    set early($table,$slew) [view_arrival min $edge [get_ports $pin] [dict get $view_clocks $related]]
+    if {$late($table) eq "" || $early($table,$slew) eq ""} {
+      utl::error FLW 925 "No path from $related to $pin ($edge) for its early clock-to-output."
     }
-    set line "$head[join $shifted ,]$tail"
-    lappend shifts $shift
-    incr moved
+  }
+}
+set_input_transition 0 $clock_ports
+
+# early and late load of each clock pin, in fF
+set block [ord::get_db_block]
+foreach name [dict keys $view_clocks] {
+  set net [get_nets [[[$block findBTerm $name] getNet] getName]]
+  set load($name) [format "%.4f, %.4f" [expr {[$net capacitance [sta::cmd_scene] min] * 1e15}] \
+    [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]]
+}
+
+set slew_axis [join [lmap slew $view_slews {format %.5f $slew}] ", "]
+set rewritten {}
+set shifts {}
+set pin ""
+set arc ""
+set table ""
+foreach line $lines {
+  if {[regexp {^\s*cell\s*\(} $line]} {
+    dict for {template axis} $axes {
+      lappend rewritten "  lu_table_template(${template}_clock) \{" \
+        "    variable_1 : input_net_transition;" \
+        "    variable_2 : total_output_net_capacitance;" \
+        "    index_1(\"$slew_axis\");" \
+        "    index_2(\"$axis\");" \
+        "  \}"
+    }
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set arc ""
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set arc ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> arc]} {
+  } elseif {[regexp {^(\s*)capacitance\s*:} $line -> indent] && [info exists load($pin)] && $arc eq ""} {
+    lappend rewritten $line "${indent}rise_capacitance_range ($load($pin));" \
+      "${indent}fall_capacitance_range ($load($pin));"
+    continue
+  } elseif {$arc in {rising_edge falling_edge} && [regexp {^(\s*cell_(rise|fall)\()([^)]+)(\).*)$} $line -> head edge template tail]} {
+    set table [list $pin $related $edge]
+    set line "$head${template}_clock$tail"
+  } elseif {$table ne "" && [regexp {^(\s*)index_1\("([^"]*)"\);} $line -> indent axis]} {
+    lappend rewritten "${indent}index_1(\"$slew_axis\");" "${indent}index_2(\"$axis\");"
+    continue
+  } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent values]} {
+    set rows {}
+    foreach slew $view_slews {
+      set shift [expr {$late($table) - $early($table,$slew)}]
+      lappend shifts $shift
+      lappend rows [join [lmap value [split $values ","] {format %.5f [expr {[string trim $value] - $shift}]}] ", "]
+    }
+    set line "${indent}values(\"[join $rows {", "}]\");"
     set table ""
   }
   lappend rewritten $line
 }
-if {!$moved} {
-  utl::error FLW 923 "No clock-to-output arc in $view_lib."
-}
 set handle [open $view_lib w]
 puts -nonewline $handle [join $rewritten "\n"]
 close $handle
-utl::report [format "Early clock-to-output: %d tables moved down by %.1f to %.1f ps." \
-  $moved [tcl::mathfunc::min {*}$shifts] [tcl::mathfunc::max {*}$shifts]]
+utl::report [format "Early clock-to-output: %d tables over clock slews of %s ps, %.1f to %.1f ps from the model's." \
+  [llength $tables] [join $view_slews ", "] [expr {-[tcl::mathfunc::max {*}$shifts]}] [expr {-[tcl::mathfunc::min {*}$shifts]}]]
 
 if {![info exists ::env(VIEW_LEF)] || $::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$design.lef
