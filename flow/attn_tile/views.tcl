@@ -102,13 +102,24 @@ foreach clock [all_clocks] {
 }
 set clock_ports [get_ports [dict keys $view_clocks]]
 
-proc view_arrival {side transition port clocks} {
-  set ends [find_timing_paths -path_delay $side -from $clocks -${transition}_to $port -unconstrained \
-    -group_path_count 1 -endpoint_path_count 1]
-  if {![llength $ends]} {
-    return ""
+# Arrivals are read at the output's vertex, as the model reads them,
+# since the constraints may cut the path to the port (scan_out at the
+# top). The tag names the launching clock and its edge.
+proc view_arrival {side transition pin clocks clock_edge} {
+  set names [lmap clock $clocks {get_name $clock}]
+  set found ""
+  foreach vertex [[sta::get_port_pin_error pin $pin] vertices] {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) (\S+) } [$path tag] -> clock edge] && $clock in $names && $edge eq $clock_edge} {
+        set time [expr {[$path arrival] * 1e12}]
+        set found [expr {$found eq "" ? $time : [tcl::mathfunc::$side $found $time]}]
+      }
+    }
+    $paths finish
   }
-  return [expr {[[lindex $ends 0] data_arrival_time] * 1e12}]
+  return $found
 }
 
 set handle [open $view_lib]
@@ -134,7 +145,7 @@ foreach line $lines {
     if {![dict exists $axes $template]} {
       utl::error FLW 922 "The clock-to-output of $pin ($edge) has no load table."
     }
-    lappend tables [list $pin $related $edge]
+    lappend tables [list $pin $related $edge [expr {$arc eq "rising_edge" ? "^" : "v"}]]
   }
 }
 if {![llength $tables]} {
@@ -143,18 +154,20 @@ if {![llength $tables]} {
 
 # late arrival at an ideal edge, as the model was written, and the
 # early one at each clock slew
+worst_slack -max
 foreach table $tables {
-  lassign $table pin related edge
+  lassign $table pin related edge clock_edge
   if {![dict exists $view_clocks $related]} {
     utl::error FLW 924 "$pin is clocked by $related, which carries no clock."
   }
-  set late($table) [view_arrival max $edge [get_ports $pin] [dict get $view_clocks $related]]
+  set late($table) [view_arrival max $edge $pin [dict get $view_clocks $related] $clock_edge]
 }
 foreach slew $view_slews {
   set_input_transition $slew $clock_ports
+  worst_slack -max
   foreach table $tables {
-    lassign $table pin related edge
-    set early($table,$slew) [view_arrival min $edge [get_ports $pin] [dict get $view_clocks $related]]
+    lassign $table pin related edge clock_edge
+    set early($table,$slew) [view_arrival min $edge $pin [dict get $view_clocks $related] $clock_edge]
     if {$late($table) eq "" || $early($table,$slew) eq ""} {
       utl::error FLW 925 "No path from $related to $pin ($edge) for its early clock-to-output."
     }
@@ -197,7 +210,7 @@ foreach line $lines {
       "${indent}fall_capacitance_range ($load($pin));"
     continue
   } elseif {$arc in {rising_edge falling_edge} && [regexp {^(\s*cell_(rise|fall)\()([^)]+)(\).*)$} $line -> head edge template tail]} {
-    set table [list $pin $related $edge]
+    set table [list $pin $related $edge [expr {$arc eq "rising_edge" ? "^" : "v"}]]
     set line "$head${template}_clock$tail"
   } elseif {$table ne "" && [regexp {^(\s*)index_1\("([^"]*)"\);} $line -> indent axis]} {
     lappend rewritten "${indent}index_1(\"$slew_axis\");" "${indent}index_2(\"$axis\");"
