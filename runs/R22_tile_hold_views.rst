@@ -102,8 +102,14 @@ it takes the late arrival of each output's rise and fall at an ideal clock edge,
 was written, and the early arrival at clock pin slews of 0, 30, 60, 90 and 150 ps. Each table
 becomes a table over the clock pin's slew and the output load, holding the model's values
 moved by the early arrival less the late one. Each clock pin also gets its early and late
-load as a capacitance range (3.54 to 5.80 fF for clk_core at SS). Nothing else in the view
-changes. The rewrite takes 70 s a corner at one thread.
+load as a capacitance range (3.54 to 5.80 fF for clk_core at SS). The arrivals are read at
+the output's own vertex, by the launching clock and edge, as the model reads them, because a
+path query finds nothing where the constraints cut the path to the port, as they do to the
+top's scan_out. Nothing else in the view changes. The rewrite takes 70 s a corner at one
+thread, and a second run at each corner gave the same files byte for byte. The top's own SS
+view, written by the same script from R20's top database, moves 380 tables by -45.5 to
++26.0 ps. A run with constraints that define no clock stops with FLW-0923 (no
+clock-to-output arc).
 
 A first form moved the tables to the early arrival at an ideal edge and left the pin's load
 alone. It read 10.4, 7.1 and 4.0 ps below flat timing at SS, TT and FF, the last two rows of
@@ -226,5 +232,5 @@ Not checked
 No flow stage ran with the new views, and no top was built or signed off on them, so the
 repair that the ECO stages make, its count of buffers and the released figures are not known.
 The views were written from R20's tile database at one thread; a rebuilt tile gives its own.
-The error paths of the new part of views.tcl were not exercised, nor were the top's own views
-written with it. Setup through the tile outputs was compared at SS only in flat timing.
+The top's own views were written at SS only, and not compared with flat timing at the level
+above. Setup through the tile outputs was compared with flat timing at SS only.
