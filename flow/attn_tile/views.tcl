@@ -153,7 +153,7 @@ if {![llength $tables]} {
 }
 
 # late arrival at an ideal edge, as the model was written, and the
-# early one at each clock slew
+# early one at each clock slew; vertex arrivals need a full search
 worst_slack -max
 foreach table $tables {
   lassign $table pin related edge clock_edge
