@@ -68,8 +68,171 @@ if {$stage eq "6_final"} {
 # ------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------
-write_timing_model -library_name ${design}_$view_name -cell_name $design \
-  $view_dir/${design}_$view_name.lib
+set view_lib $view_dir/${design}_$view_name.lib
+write_timing_model -library_name ${design}_$view_name -cell_name $design $view_lib
+
+# ------------------------------------------------------------------
+# Early clock-to-output
+# ------------------------------------------------------------------
+# write_timing_model gives each clock-to-output arc one table over the
+# output load, the late arrival at an ideal clock edge, and the level
+# above reads that one value for hold as well. Inside the tile the late
+# arrival takes the upper end of the cells' pin capacitance ranges: run
+# R20's result outputs came 36 ps after their early arrival at SS, and
+# sign-off read +23.3 ps on hold paths into the collector that flat
+# timing has at -1.0 ps. Each table is therefore replaced by the early
+# arrival over the clock pin's slew and the output load, found here
+# under the model's own conditions (no derates, port loads or port
+# delays), and each clock pin gets its early and late load as a range.
+# Setup through the outputs then reads the early arrival too, which
+# flat timing covers.
+unset_timing_derate
+set_load 0 [all_outputs]
+set view_slews {0 30 60 90 150}
+
+# clock ports, with the clocks that each one carries
+set view_clocks [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    if {[llength [get_ports -quiet $name]]} {
+      dict lappend view_clocks $name $clock
+    }
+  }
+}
+set clock_ports [get_ports [dict keys $view_clocks]]
+
+# Arrivals are read at the output's vertex, as the model reads them,
+# since the constraints may cut the path to the port (scan_out at the
+# top). The tag names the launching clock and its edge.
+proc view_arrival {side transition pin clocks clock_edge} {
+  set names [lmap clock $clocks {get_name $clock}]
+  set found ""
+  foreach vertex [[sta::get_port_pin_error pin $pin] vertices] {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ (\S+) (\S+) } [$path tag] -> clock edge] && $clock in $names && $edge eq $clock_edge} {
+        set time [expr {[$path arrival] * 1e12}]
+        set found [expr {$found eq "" ? $time : [tcl::mathfunc::$side $found $time]}]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+set handle [open $view_lib]
+set lines [split [read $handle] "\n"]
+close $handle
+
+# clock-to-output tables of the model, and the load axis of each template
+set tables {}
+set axes [dict create]
+set pin ""
+set arc ""
+foreach line $lines {
+  if {[regexp {^\s*lu_table_template\(([^)]+)\)} $line -> template]} {
+  } elseif {[regexp {^\s*index_1\("([^"]*)"\);} $line -> axis] && $pin eq ""} {
+    dict set axes $template $axis
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set arc ""
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set arc ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> arc]} {
+  } elseif {$arc in {rising_edge falling_edge} && [regexp {^\s*cell_(rise|fall)\(([^)]+)\)} $line -> edge template]} {
+    if {![dict exists $axes $template]} {
+      utl::error FLW 922 "The clock-to-output of $pin ($edge) has no load table."
+    }
+    lappend tables [list $pin $related $edge [expr {$arc eq "rising_edge" ? "^" : "v"}]]
+  }
+}
+if {![llength $tables]} {
+  utl::error FLW 923 "No clock-to-output arc in $view_lib."
+}
+
+# late arrival at an ideal edge, as the model was written, and the
+# early one at each clock slew; vertex arrivals need a full search
+worst_slack -max
+foreach table $tables {
+  lassign $table pin related edge clock_edge
+  if {![dict exists $view_clocks $related]} {
+    utl::error FLW 924 "$pin is clocked by $related, which carries no clock."
+  }
+  set late($table) [view_arrival max $edge $pin [dict get $view_clocks $related] $clock_edge]
+}
+foreach slew $view_slews {
+  set_input_transition $slew $clock_ports
+  worst_slack -max
+  foreach table $tables {
+    lassign $table pin related edge clock_edge
+    set early($table,$slew) [view_arrival min $edge $pin [dict get $view_clocks $related] $clock_edge]
+    if {$late($table) eq "" || $early($table,$slew) eq ""} {
+      utl::error FLW 925 "No path from $related to $pin ($edge) for its early clock-to-output."
+    }
+  }
+}
+set_input_transition 0 $clock_ports
+
+# early and late load of each clock pin, in fF
+set block [ord::get_db_block]
+foreach name [dict keys $view_clocks] {
+  set net [get_nets [[[$block findBTerm $name] getNet] getName]]
+  set load($name) [format "%.4f, %.4f" [expr {[$net capacitance [sta::cmd_scene] min] * 1e15}] \
+    [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]]
+}
+
+set slew_axis [join [lmap slew $view_slews {format %.5f $slew}] ", "]
+set rewritten {}
+set shifts {}
+set pin ""
+set arc ""
+set table ""
+foreach line $lines {
+  if {[regexp {^\s*cell\s*\(} $line]} {
+    dict for {template axis} $axes {
+      lappend rewritten "  lu_table_template(${template}_clock) \{" \
+        "    variable_1 : input_net_transition;" \
+        "    variable_2 : total_output_net_capacitance;" \
+        "    index_1(\"$slew_axis\");" \
+        "    index_2(\"$axis\");" \
+        "  \}"
+    }
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set arc ""
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set arc ""
+  } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)";} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> arc]} {
+  } elseif {[regexp {^(\s*)capacitance\s*:} $line -> indent] && [info exists load($pin)] && $arc eq ""} {
+    lappend rewritten $line "${indent}rise_capacitance_range ($load($pin));" \
+      "${indent}fall_capacitance_range ($load($pin));"
+    continue
+  } elseif {$arc in {rising_edge falling_edge} && [regexp {^(\s*cell_(rise|fall)\()([^)]+)(\).*)$} $line -> head edge template tail]} {
+    set table [list $pin $related $edge [expr {$arc eq "rising_edge" ? "^" : "v"}]]
+    set line "$head${template}_clock$tail"
+  } elseif {$table ne "" && [regexp {^(\s*)index_1\("([^"]*)"\);} $line -> indent axis]} {
+    lappend rewritten "${indent}index_1(\"$slew_axis\");" "${indent}index_2(\"$axis\");"
+    continue
+  } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]*)"\);} $line -> indent values]} {
+    set rows {}
+    foreach slew $view_slews {
+      set shift [expr {$late($table) - $early($table,$slew)}]
+      lappend shifts $shift
+      lappend rows [join [lmap value [split $values ","] {format %.5f [expr {[string trim $value] - $shift}]}] ", "]
+    }
+    set line "${indent}values(\"[join $rows {", "}]\");"
+    set table ""
+  }
+  lappend rewritten $line
+}
+set handle [open $view_lib w]
+puts -nonewline $handle [join $rewritten "\n"]
+close $handle
+utl::report [format "Early clock-to-output: %d tables over clock slews of %s ps, %.1f to %.1f ps from the model's." \
+  [llength $tables] [join $view_slews ", "] [expr {-[tcl::mathfunc::max {*}$shifts]}] [expr {-[tcl::mathfunc::min {*}$shifts]}]]
+
 if {![info exists ::env(VIEW_LEF)] || $::env(VIEW_LEF)} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/${design}_bbox.lef
   exec python3 flow/common/abstract_lef.py $::env(TECH_LEF) $::env(RESULTS_DIR)/${design}_bbox.lef \
