@@ -18,7 +18,7 @@ include scripts/handoff.mk
 
 .PHONY: all test ci model-test cases-check function assertions tile-early-ci top-early-ci \
         floorplan-check floorplan-check-selftest top-floorplan-check place tile-gate top-gate \
-        tile-build top-build tile-signoff top-signoff own-checks signoff
+        tile-signoff top-signoff own-checks signoff
 
 all: place
 
@@ -59,10 +59,10 @@ top-early-ci:
 
 # Open timing setup, illegal placement or macros, floating supplies
 tile-gate:
-	$(call tile_orfs,run RUN_SCRIPT=scripts/placed_gate.tcl RUN_LOG_NAME_STEM=3_gate CORNERS=slow)
+	$(call tile_orfs,8,run RUN_SCRIPT=scripts/placed_gate.tcl RUN_LOG_NAME_STEM=3_gate CORNERS=slow)
 
 top-gate:
-	$(call top_orfs,run RUN_SCRIPT=scripts/placed_gate.tcl RUN_LOG_NAME_STEM=3_gate CORNERS=slow)
+	$(call top_orfs,8,run RUN_SCRIPT=scripts/placed_gate.tcl RUN_LOG_NAME_STEM=3_gate CORNERS=slow)
 
 floorplan-check:
 	openroad -exit -no_init -python scripts/check_floorplan.py tile $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/2_floorplan.odb $(TILE_CONFIG)
@@ -81,10 +81,6 @@ top-floorplan-check:
 # The tile is built and signed off first, and the top reads its routed
 # views. SIGNOFF_ARGS takes --record after a change that moves figures.
 SIGNOFF_ARGS ?=
-
-tile-build: tile-place tile-views tile-cts tile-route tile-final tile-views-final
-
-top-build: top-place top-cts top-route top-final top-views
 
 tile-signoff:
 	signoff run signoff/attn_tile.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/attn_tile.full

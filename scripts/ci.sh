@@ -33,11 +33,13 @@ step() {
 # ------------------------------------------------------------------
 # Background: tile through placement, then the top
 # ------------------------------------------------------------------
-# The top reads the tile's abstract views, so it follows the tile.
+# The top reads the tile's abstract views, so it follows the tile. The
+# placements run at the release's fixed thread counts, so that CI checks
+# the placed databases that the release builds.
 (
-    make --no-print-directory ORFS_CORES=6 tile-place >build/ci/tile-place.log 2>&1
+    make --no-print-directory tile-place >build/ci/tile-place.log 2>&1
     echo $? >build/ci/tile-place.rc
-    make --no-print-directory ORFS_CORES=6 tile-views top-place >build/ci/top-place.log 2>&1
+    make --no-print-directory tile-views top-place >build/ci/top-place.log 2>&1
     echo $? >build/ci/top-place.rc
 ) &
 flow_job=$!

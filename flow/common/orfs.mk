@@ -5,7 +5,6 @@
 # Run from the repository root, with every path relative to it.
 
 FLOW_HOME    ?= /opt/orfs/flow
-ORFS_CORES   ?= 8
 ORFS_SEED     = 1
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN, and flops
@@ -13,7 +12,26 @@ ORFS_SEED     = 1
 # on make's command line.
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 
-# $(call orfs,CONFIG,WORK_HOME,VARIANT,TARGETS AND SETTINGS)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Every stage names its own thread count in its recipe, so that a rerun
+# repeats it whatever the caller sets. A count on the command line would
+# be ignored, so it is refused.
+ifeq ($(origin ORFS_CORES),command line)
+$(error ORFS_CORES is not read: each stage runs at the thread count fixed in its recipe)
+endif
+
+# $(call orfs,CONFIG,WORK_HOME,VARIANT,THREADS,TARGETS AND SETTINGS)
+# ORFS is not called as $(MAKE), so that make -n lists a stage's
+# command line instead of running it.
+ORFS_MAKE := $(MAKE)
+orfs = $(ORFS_MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(1) WORK_HOME=$(2) FLOW_VARIANT=$(3) \
-  NUM_CORES=$(ORFS_CORES) OR_SEED=$(ORFS_SEED) DONT_USE_CELLS='$(ORFS_DONT_USE)' $(4)
+  NUM_CORES=$(4) OR_SEED=$(ORFS_SEED) DONT_USE_CELLS='$(ORFS_DONT_USE)' $(5)
+
+# ORFS's own make, stage scripts and platform settings, which every
+# stage reads. The cell libraries are taken as fixed with the kit.
+ORFS_PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+ORFS_INPUTS = $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/util \
+  $(wildcard $(ORFS_PLATFORM_DIR)/*.mk $(ORFS_PLATFORM_DIR)/*.tcl $(ORFS_PLATFORM_DIR)/*.rules) \
+  $(ORFS_PLATFORM_DIR)/openRoad $(ORFS_PLATFORM_DIR)/yoSys
+
+include flow/common/stage.mk

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # flow.mk
-# Top level synthesis, floorplan and placement targets
+# Top level flow targets, run from the repository root
 # ------------------------------------------------------------------
 # make -f flow/fascia_attn/flow.mk top-place, or include this file from
 # the repository Makefile. Every stage keeps its database in TOP_RESULTS.
@@ -24,170 +24,279 @@ TOP_REPORTS    = $(TOP_WORK)/reports/asap7/fascia_attn/$(TOP_VARIANT)
 # reopens no top stage.
 TILE_PLACED_DIR  ?= build/flow/attn_tile/results/asap7/attn_tile/base
 TILE_BUILT_VIEWS ?= build/flow/attn_tile/views
-TILE_LEF_SOURCE  ?= $(firstword $(wildcard $(TILE_BUILT_VIEWS)/attn_tile.lef) $(TILE_PLACED_DIR)/attn_tile.lef)
+TILE_LEF_SOURCE  ?= $(firstword $(wildcard $(TILE_BUILT_VIEWS)/attn_tile.lef) $(TILE_PLACED_DIR)/attn_tile_placed.lef)
 TOP_TILE_DIR     ?= $(TOP_WORK)/tile_placed
 TOP_TILE_VIEWS    = $(addprefix $(TOP_TILE_DIR)/,attn_tile.lef attn_tile_slow.lib attn_tile_fast.lib 1_2_yosys.v)
 
-# cp, unless the content is the same
+# The tile's files come from its own targets. A missing one stops the
+# top here, and make -n lists the top's stages all the same.
+$(TILE_PLACED_DIR)/%:
+	@echo "$@ is missing: build the tile first"; exit 1
+
+$(TILE_BUILT_VIEWS)/%:
+	@echo "$@ is missing: build the tile first"; exit 1
+
+# cp, unless the content is the same. The copies are made on every call
+# and keep their date when equal, since the stages follow content.
 copy_changed = mkdir -p $(@D) && if ! cmp -s $(1) $(2); then cp $(1) $(2); fi
 
-$(TOP_TILE_DIR)/%.lib: $(TILE_PLACED_DIR)/%.lib flow/fascia_attn/tile_views.py
+.PHONY: top-copies-always
+top-copies-always:
+
+$(TOP_TILE_DIR)/%.lib: $(TILE_PLACED_DIR)/%.lib flow/fascia_attn/tile_views.py top-copies-always
 	mkdir -p $(@D)
 	python3 flow/fascia_attn/tile_views.py $< $@.new
 	$(call copy_changed,$@.new,$@)
 	rm -f $@.new
 
-$(TOP_TILE_DIR)/attn_tile.lef: $(TILE_LEF_SOURCE)
+$(TOP_TILE_DIR)/attn_tile.lef: $(TILE_LEF_SOURCE) top-copies-always
 	$(call copy_changed,$<,$@)
 
-$(TOP_TILE_DIR)/1_2_yosys.v: $(TILE_PLACED_DIR)/1_2_yosys.v
+$(TOP_TILE_DIR)/1_2_yosys.v: $(TILE_PLACED_DIR)/1_2_yosys.v top-copies-always
 	$(call copy_changed,$<,$@)
-
-top_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),TILE_VIEW_DIR=$(TOP_TILE_DIR) $(1))
 
 # From the clock tree on, the top is timed on the routed tile's views,
 # clock-tree-path arcs included, one Liberty file a corner.
 TOP_BUILT_DIR     = $(TOP_WORK)/tile_built
 TOP_BUILT_FILES   = $(addprefix $(TOP_BUILT_DIR)/,attn_tile.lef attn_tile_slow.lib attn_tile_fast.lib 1_2_yosys.v)
+TOP_BUILT_TYPICAL = $(TOP_BUILT_DIR)/attn_tile_typical.lib
 
-$(TOP_BUILT_DIR)/attn_tile_slow.lib: $(TILE_BUILT_VIEWS)/attn_tile_SS.lib
+$(TOP_BUILT_DIR)/attn_tile_slow.lib: $(TILE_BUILT_VIEWS)/attn_tile_SS.lib top-copies-always
 	$(call copy_changed,$<,$@)
 
-$(TOP_BUILT_DIR)/attn_tile_fast.lib: $(TILE_BUILT_VIEWS)/attn_tile_FF.lib
+$(TOP_BUILT_DIR)/attn_tile_fast.lib: $(TILE_BUILT_VIEWS)/attn_tile_FF.lib top-copies-always
 	$(call copy_changed,$<,$@)
 
-$(TOP_BUILT_DIR)/attn_tile_typical.lib: $(TILE_BUILT_VIEWS)/attn_tile_TT.lib
+$(TOP_BUILT_TYPICAL): $(TILE_BUILT_VIEWS)/attn_tile_TT.lib top-copies-always
 	$(call copy_changed,$<,$@)
 
-$(TOP_BUILT_DIR)/attn_tile.lef: $(TILE_LEF_SOURCE)
+$(TOP_BUILT_DIR)/attn_tile.lef: $(TILE_LEF_SOURCE) top-copies-always
 	$(call copy_changed,$<,$@)
 
-$(TOP_BUILT_DIR)/1_2_yosys.v: $(TILE_PLACED_DIR)/1_2_yosys.v
+$(TOP_BUILT_DIR)/1_2_yosys.v: $(TILE_PLACED_DIR)/1_2_yosys.v top-copies-always
 	$(call copy_changed,$<,$@)
 
-top_built_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),TILE_VIEW_DIR=$(TOP_BUILT_DIR) $(1))
+# $(call top_orfs,THREADS,TARGETS AND SETTINGS), on the placed or the routed tile
+top_orfs       = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),$(1),TILE_VIEW_DIR=$(TOP_TILE_DIR) $(2))
+top_built_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),$(1),TILE_VIEW_DIR=$(TOP_BUILT_DIR) $(2))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-eco2 top-trim top-fix top-vt top-final top-views top-report top-picture \
-  top-early top-elapsed
+.PHONY: top-synth top-floorplan top-placed top-place top-cts top-grt top-trial top-route top-eco top-eco2 top-trim \
+  top-post-eco top-vt top-fill top-final top-gds top-views top-views-SS top-views-TT top-views-FF top-build \
+  top-report top-picture top-report-place top-report-cts top-report-grt top-report-final top-early top-elapsed
 
 # ------------------------------------------------------------------
-# Stages
+# Stage inputs
 # ------------------------------------------------------------------
-top-synth: $(TOP_RESULTS)/tile_views.stamp
-	$(call top_orfs,synth)
+# Every stage reads the configuration, the constraints, the wire model
+# and ORFS itself, and the tile's views, besides its own scripts and
+# the database before it.
+TOP_OBJECTS  = $(TOP_WORK)/objects/asap7/fascia_attn/$(TOP_VARIANT)
+TOP_STAMPS   = $(TOP_RESULTS)/stamps
+TOP_RTL      = $(sort $(wildcard rtl/*.sv))
+TOP_COMMON   = $(TOP_CONFIG) flow/common/synth.mk constraints/fascia_attn.func.sdc flow/fascia_attn/layer_rc.tcl \
+  $(ORFS_INPUTS)
+top_result   = $(addprefix $(TOP_RESULTS)/,$(1))
 
-# The synthesized database holds the tile's abstract, and the floorplan is
-# sized from the tile's netlist, so a new tile view reopens both.
-$(TOP_RESULTS)/tile_views.stamp: $(TOP_TILE_VIEWS)
-	rm -f $(TOP_RESULTS)/1_synth.odb
-	mkdir -p $(@D)
-	touch $@
+# $(call top_stage,NAME,INPUTS,OUTPUTS,COMMAND)
+top_stage = $(call stage,$(TOP_STAMPS)/$(1).json,$(TOP_COMMON) $(2),$(3),'tools=$(STAGE_TOOLS)',$(4))
 
-# ORFS does not follow its hooks, so a change to a floorplan hook removes
-# the floorplan database, and every later stage follows.
-TOP_FLOORPLAN_HOOKS = $(addprefix flow/fascia_attn/,plan.tcl floorplan.py pins.tcl macros.tcl pdn.tcl) \
-  flow/common/scan_swap.tcl
-$(TOP_RESULTS)/floorplan_hooks.stamp: $(TOP_FLOORPLAN_HOOKS)
-	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
-	mkdir -p $(@D)
-	touch $@
+# ------------------------------------------------------------------
+# Synthesis, floorplan and placement
+# ------------------------------------------------------------------
+# These read the placed tile's views alone, so they can run beside the
+# tile's clock tree and routing. Placement runs at 8 threads.
+top-synth: $(TOP_TILE_VIEWS)
+	$(call top_stage,synth,$(TOP_RTL) flow/common/synth.tcl $(TOP_TILE_VIEWS),\
+	  $(call top_result,1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc),\
+	  $(call top_orfs,8,do-yosys-canonicalize do-yosys do-1_synth))
 
-top-floorplan: top-synth $(TOP_RESULTS)/floorplan_hooks.stamp
-	$(call top_orfs,floorplan)
+top-floorplan: top-synth
+	$(call top_stage,floorplan,$(call top_result,1_synth.odb 1_synth.sdc 1_2_yosys.v) $(TOP_TILE_VIEWS) \
+	  $(addprefix flow/fascia_attn/,plan.tcl floorplan.py pins.tcl macros.tcl pdn.tcl) flow/common/scan_swap.tcl \
+	  flow/common/dont_use.tcl,\
+	  $(call top_result,2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb \
+	    2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc) $(TOP_OBJECTS)/fascia_attn.plan.tcl,\
+	  $(call top_orfs,8,do-floorplan))
 
-top-place: top-floorplan
-	$(call top_orfs,place)
-	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-report top-picture
+top-placed: top-floorplan
+	$(call top_stage,place,$(call top_result,2_floorplan.odb 2_floorplan.sdc) $(TOP_TILE_VIEWS) \
+	  $(TOP_OBJECTS)/fascia_attn.plan.tcl flow/fascia_attn/pins.tcl flow/common/connect_supplies.tcl \
+	  flow/fascia_attn/scan_stitch.tcl,\
+	  $(call top_result,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb \
+	    3_5_place_dp.odb 3_place.odb 3_place.sdc 3_scan_chains.txt),\
+	  $(call top_orfs,8,do-place))
 
-# The stages below restart from the previous stage's database. They ran
-# at 14 threads in run R14 (placement at 8), and the count is pinned so
-# that a rebuild repeats them.
-top-cts top-route top-eco top-eco2 top-trim top-fix top-vt top-final top-views: ORFS_CORES = 14
+top-place: top-placed top-report-place
 
-top-cts: $(TOP_BUILT_FILES)
-	$(call top_built_orfs,do-cts)
-	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-report REPORT_STAGE=4_cts
+# ------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------
+# These read the routed tile's views and run at 14 threads, as in run
+# R14 and since, so that a rebuild repeats them.
+top-cts: top-placed $(TOP_BUILT_FILES)
+	$(call top_stage,cts,$(call top_result,3_place.odb 3_place.sdc) $(TOP_BUILT_FILES) \
+	  $(addprefix flow/fascia_attn/,clock_tree.tcl post_cts.tcl clock_balance.tcl) flow/common/post_cts.tcl,\
+	  $(call top_result,4_1_cts.odb 4_cts.odb 4_cts.sdc),\
+	  $(call top_built_orfs,14,do-cts))
 
-# Routing: global route, a trial detailed route of one pass, the ECO on
-# its extracted wires (clock balance, hold and slew, then the detailed
-# route again, flow/fascia_attn/eco.tcl), and fill. top-eco restarts
-# from the trial route.
-top-route: $(TOP_BUILT_FILES)
-	$(call top_built_orfs,do-5_1_grt)
-	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-report REPORT_STAGE=5_1_grt
-	$(call top_built_orfs,do-5_2_route DETAILED_ROUTE_END_ITERATION=0)
-	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_trial.odb
-	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-eco
+# Routing: global route, a trial detailed route of one pass, two ECO
+# passes on its extracted wires (clock balance, hold and slew, then the
+# detailed route again, flow/fascia_attn/eco.tcl), the trim, the
+# post-route ECO, the flavour swap and fill.
+top-grt: top-cts
+	$(call top_stage,grt,$(call top_result,4_cts.odb 4_cts.sdc) $(TOP_BUILT_FILES),\
+	  $(call top_result,5_1_grt.odb 5_1_grt.sdc route.guide),\
+	  $(call top_built_orfs,14,do-5_1_grt))
+
+# The trial route is kept as 5_2_trial.odb, since the flavour swap
+# writes 5_2_route.odb.
+top-trial: top-grt
+	$(call top_stage,trial,$(call top_result,5_1_grt.odb 5_1_grt.sdc route.guide) $(TOP_BUILT_FILES),\
+	  $(call top_result,5_2_trial.odb),\
+	  $(call top_built_orfs,14,do-5_2_route DETAILED_ROUTE_END_ITERATION=0) '&&' \
+	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_trial.odb)
 
 # Two passes: the second corrects what the first pass's full route moved
-# (run R16: clock group means up to 25 ps, hold by 14 ps). top-eco2
-# restarts from the first pass.
-top-eco: $(TOP_BUILT_FILES)
-	$(call top_built_orfs,run RUN_SCRIPT=flow/fascia_attn/eco.tcl RUN_LOG_NAME_STEM=5_2_eco1 \
-	  ECO_INPUT=5_2_trial.odb ECO_OUTPUT=5_2_eco1.odb)
-	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-eco2
+# (run R16: clock group means up to 25 ps, hold by 14 ps). Each pass
+# writes its extraction to eco_after.spef, which the trim and the
+# post-route ECO read from the second.
+top-eco: top-trial
+	$(call top_stage,eco1,$(call top_result,5_2_trial.odb 5_1_grt.sdc route.guide) $(TOP_BUILT_FILES) \
+	  flow/fascia_attn/eco.tcl,\
+	  $(call top_result,5_2_eco1.odb),\
+	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/eco.tcl RUN_LOG_NAME_STEM=5_2_eco1 \
+	    ECO_INPUT=5_2_trial.odb ECO_OUTPUT=5_2_eco1.odb))
 
-top-eco2: $(TOP_BUILT_FILES)
-	$(call top_built_orfs,run RUN_SCRIPT=flow/fascia_attn/eco.tcl RUN_LOG_NAME_STEM=5_2_eco2 \
-	  ECO_INPUT=5_2_eco1.odb ECO_OUTPUT=5_2_eco2.odb)
-	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-trim
+top-eco2: top-eco
+	$(call top_stage,eco2,$(call top_result,5_2_eco1.odb 5_1_grt.sdc route.guide) $(TOP_BUILT_FILES) \
+	  flow/fascia_attn/eco.tcl,\
+	  $(call top_result,5_2_eco2.odb) $(TOP_OBJECTS)/eco_after.spef,\
+	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/eco.tcl RUN_LOG_NAME_STEM=5_2_eco2 \
+	    ECO_INPUT=5_2_eco1.odb ECO_OUTPUT=5_2_eco2.odb))
 
 # Threshold voltage trim of groups still late, on the routed database
-top-trim: $(TOP_BUILT_FILES)
-	$(call top_built_orfs,run RUN_SCRIPT=flow/fascia_attn/clock_trim.tcl RUN_LOG_NAME_STEM=5_2_trim \
-	  TRIM_INPUT=5_2_eco2.odb TRIM_OUTPUT=5_2_trim.odb)
-	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-fix
+top-trim: top-eco2
+	$(call top_stage,trim,$(call top_result,5_2_eco2.odb 5_1_grt.sdc) $(TOP_OBJECTS)/eco_after.spef \
+	  $(TOP_BUILT_FILES) flow/fascia_attn/clock_trim.tcl,\
+	  $(call top_result,5_2_trim.odb),\
+	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/clock_trim.tcl RUN_LOG_NAME_STEM=5_2_trim \
+	    TRIM_INPUT=5_2_eco2.odb TRIM_OUTPUT=5_2_trim.odb))
 
-# Metal ECO that keeps every untouched wire: the last hold, slew and
-# stream port misses (flow/fascia_attn/fix.tcl)
-top-fix: $(TOP_BUILT_FILES)
-	$(call top_built_orfs,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_fix \
-	  FIX_INPUT=5_2_trim.odb FIX_WIRES=5_2_eco2.odb FIX_OUTPUT=5_2_fix.odb)
-	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-vt
+# Post-route ECO on the trimmed database (flow/fascia_attn/fix.tcl): the
+# last hold, slew and stream port misses, with cells placed and the
+# changed nets routed again
+top-post-eco: top-trim
+	$(call top_stage,post_eco,$(call top_result,5_2_trim.odb 5_2_eco2.odb 5_1_grt.sdc) $(TOP_OBJECTS)/eco_after.spef \
+	  $(TOP_BUILT_FILES) flow/fascia_attn/fix.tcl,\
+	  $(call top_result,5_2_fix.odb) $(TOP_OBJECTS)/fix_after.spef,\
+	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_fix \
+	    FIX_INPUT=5_2_trim.odb FIX_WIRES=5_2_eco2.odb FIX_OUTPUT=5_2_fix.odb))
 
 # Faster flavour for the drivers of nets still near the slew limit on
-# the metal ECO's route, and named clock cells (flow/fascia_attn/vt_swap.tcl), then fill
-top-vt: $(TOP_BUILT_FILES)
-	$(call top_built_orfs,run RUN_SCRIPT=flow/fascia_attn/vt_swap.tcl RUN_LOG_NAME_STEM=5_2_vt \
-	  VT_INPUT=5_2_fix.odb VT_OUTPUT=5_2_route.odb)
-	$(call top_built_orfs,do-5_3_fillcell do-5_route do-5_route.sdc)
+# the post-route ECO's route, and named clock cells
+# (flow/fascia_attn/vt_swap.tcl)
+top-vt: top-post-eco
+	$(call top_stage,vt,$(call top_result,5_2_fix.odb 5_1_grt.sdc) $(TOP_OBJECTS)/fix_after.spef \
+	  $(TOP_BUILT_FILES) flow/fascia_attn/vt_swap.tcl,\
+	  $(call top_result,5_2_route.odb),\
+	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/vt_swap.tcl RUN_LOG_NAME_STEM=5_2_vt \
+	    VT_INPUT=5_2_fix.odb VT_OUTPUT=5_2_route.odb))
 
-top-final: $(TOP_BUILT_FILES)
-	$(call top_built_orfs,do-finish)
-	$(call top_built_orfs,do-gds)
-	$(MAKE) --no-print-directory -f flow/fascia_attn/flow.mk top-report top-picture REPORT_STAGE=6_final
+top-fill: top-vt
+	$(call top_stage,fill,$(call top_result,5_2_route.odb 5_1_grt.sdc) $(TOP_BUILT_FILES),\
+	  $(call top_result,5_3_fillcell.odb 5_route.odb 5_route.sdc),\
+	  $(call top_built_orfs,14,do-5_3_fillcell do-5_route do-5_route.sdc))
 
-# Hand-off views: the abstract LEF and one Liberty file a corner, each
-# corner in a session of its own (see flow/attn_tile/views.tcl).
-TOP_VIEWS    = $(TOP_WORK)/views
-top_view_run = $(call top_built_orfs,run RUN_SCRIPT=flow/attn_tile/views.tcl RUN_LOG_NAME_STEM=6_views_$(2) \
-  VIEW_STAGE=6_final CORNERS=$(1) VIEW_NAME=$(2) VIEW_DIR=$(TOP_VIEWS) VIEW_LEF=$(3))
+top-route: top-fill top-report-grt
 
-top-views: $(TOP_BUILT_FILES) $(TOP_BUILT_DIR)/attn_tile_typical.lib
-	$(call top_view_run,slow,SS,1)
-	$(call top_view_run,typical,TT,0)
-	$(call top_view_run,fast,FF,0)
-	cp $(TOP_RESULTS)/fascia_attn.lef $(TOP_VIEWS)/fascia_attn.lef
+top-final: top-fill
+	$(call top_stage,final,$(call top_result,5_route.odb 5_route.sdc) $(TOP_BUILT_FILES),\
+	  $(call top_result,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef),\
+	  $(call top_built_orfs,14,do-finish))
+
+# The tile's layout goes into the top's GDS.
+top-gds: top-final
+	$(call top_stage,gds,$(call top_result,6_final.odb 6_final.def) $(TILE_PLACED_DIR)/6_final.gds,\
+	  $(call top_result,6_1_merged.gds 6_final.gds),\
+	  $(call top_built_orfs,14,do-gds))
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# The abstract LEF and one Liberty file a corner, each corner in a
+# session of its own (see flow/attn_tile/views.tcl).
+TOP_VIEWS = $(TOP_WORK)/views
+
+# $(call top_view_stage,CORNER,NAME,LEF)
+top_view_stage = $(call top_stage,views_$(2),$(call top_result,6_final.odb 6_final.spef) $(TOP_BUILT_FILES) \
+  $(TOP_BUILT_TYPICAL) flow/attn_tile/views.tcl,\
+  $(TOP_VIEWS)/fascia_attn_$(2).lib $(call top_result,fascia_attn_views_$(2).sdc) \
+    $(if $(filter 1,$(3)),$(call top_result,fascia_attn.lef) $(TOP_VIEWS)/fascia_attn.lef),\
+  $(call top_built_orfs,14,run RUN_SCRIPT=flow/attn_tile/views.tcl RUN_LOG_NAME_STEM=6_views_$(2) \
+    VIEW_STAGE=6_final CORNERS=$(1) VIEW_NAME=$(2) VIEW_DIR=$(TOP_VIEWS) VIEW_LEF=$(3)) \
+  $(if $(filter 1,$(3)),'&&' cp $(TOP_RESULTS)/fascia_attn.lef $(TOP_VIEWS)/fascia_attn.lef))
+
+top-views: top-views-SS top-views-TT top-views-FF
+
+top-views-SS: top-final $(TOP_BUILT_TYPICAL)
+	$(call top_view_stage,slow,SS,1)
+
+top-views-TT: top-final $(TOP_BUILT_TYPICAL)
+	$(call top_view_stage,typical,TT,0)
+
+top-views-FF: top-final $(TOP_BUILT_TYPICAL)
+	$(call top_view_stage,fast,FF,0)
+
+# Reports run beside the next stage in a make -j build.
+top-build: top-place top-report-cts top-route top-gds top-report-final top-views
 
 # ------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------
-REPORT_STAGE ?= 3_place
-top_stage_orfs = $(if $(filter 2_% 3_%,$(REPORT_STAGE)),$(call top_orfs,$(1)),$(call top_built_orfs,$(1)))
-
 # Once the tree is built, the clock arrivals by sink group at SS too.
+# Reports only read the database, at 4 threads.
+REPORT_STAGE ?= 3_place
+report_placed = $(filter 2_% 3_%,$(1))
+top_any_orfs  = $(if $(call report_placed,$(1)),$(call top_orfs,4,$(2)),$(call top_built_orfs,4,$(2)))
+top_timing    = $(call top_any_orfs,$(1),RUN_SCRIPT=flow/fascia_attn/report_timing.tcl \
+  RUN_LOG_NAME_STEM=$(1)_report_timing REPORT_STAGE=$(1) run)
+top_clock     = $(call top_any_orfs,$(1),RUN_SCRIPT=flow/fascia_attn/report_clock.tcl \
+  RUN_LOG_NAME_STEM=$(1)_report_clock REPORT_STAGE=$(1) CORNERS=slow run)
+top_picture   = $(call top_any_orfs,$(1),RUN_SCRIPT=flow/fascia_attn/picture.tcl RUN_LOG_NAME_STEM=$(1)_picture \
+  REPORT_STAGE=$(1) run)
+
+# $(call top_report_stage,STAGE,PICTURE)
+top_report_stage = $(call top_stage,report_$(1),$(call top_result,$(1).odb $(1).sdc \
+    $(if $(filter 6_final,$(1)),6_final.spef)) $(if $(call report_placed,$(1)),$(TOP_TILE_VIEWS),$(TOP_BUILT_FILES)) \
+  $(addprefix flow/fascia_attn/,report_timing.tcl report_clock.tcl picture.tcl),\
+  $(TOP_REPORTS)/$(1)_timing.rpt $(if $(call report_placed,$(1)),,$(TOP_REPORTS)/$(1)_slow_clock_groups.rpt) \
+    $(if $(2),$(TOP_WORK)/fascia_attn_$(1).png),\
+  $(call top_timing,$(1)) $(if $(call report_placed,$(1)),,'&&' $(call top_clock,$(1))) \
+    $(if $(2),'&&' $(call top_picture,$(1))))
+
+top-report-place: top-placed
+	$(call top_report_stage,3_place,1)
+
+top-report-cts: top-cts
+	$(call top_report_stage,4_cts,)
+
+top-report-grt: top-grt
+	$(call top_report_stage,5_1_grt,)
+
+top-report-final: top-final
+	$(call top_report_stage,6_final,1)
+
+# Any stage by hand, without a stamp
 top-report:
 	mkdir -p $(TOP_REPORTS)
-	$(call top_stage_orfs,RUN_SCRIPT=flow/fascia_attn/report_timing.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_timing REPORT_STAGE=$(REPORT_STAGE) run)
-	$(if $(filter 2_% 3_%,$(REPORT_STAGE)),,$(call top_stage_orfs,RUN_SCRIPT=flow/fascia_attn/report_clock.tcl \
-	  RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_clock REPORT_STAGE=$(REPORT_STAGE) CORNERS=slow run))
+	$(call top_timing,$(REPORT_STAGE))
+	$(if $(call report_placed,$(REPORT_STAGE)),,$(call top_clock,$(REPORT_STAGE)))
 
 top-picture:
-	$(call top_stage_orfs,RUN_SCRIPT=flow/fascia_attn/picture.tcl RUN_LOG_NAME_STEM=$(REPORT_STAGE)_picture \
-	  REPORT_STAGE=$(REPORT_STAGE) run)
+	$(call top_picture,$(REPORT_STAGE))
 
 top-early:
 	signoff run signoff/fascia_attn.toml --early $(TOP_RESULTS)/3_place.odb
 
 top-elapsed:
-	$(call top_orfs,elapsed)
+	$(call top_orfs,1,elapsed)
