@@ -78,8 +78,7 @@ top-floorplan-check:
 # ------------------------------------------------------------------
 # Back end and sign-off of both levels
 # ------------------------------------------------------------------
-# The tile is built and signed off first, and the top reads its routed
-# views. SIGNOFF_ARGS takes --record after a change that moves figures.
+# SIGNOFF_ARGS takes --record after a change that moves figures.
 SIGNOFF_ARGS ?=
 
 tile-signoff:
@@ -92,37 +91,154 @@ top-signoff:
 own-checks: flat-timing flat-clock slvt-share latency-check toggles-check scan-shift-tile scan-shift-top \
   four-state-tile four-state-top power-ratios
 
-# The release run. The tile is built first, beside the RTL-level checks;
-# the tile's sign-off then runs beside the top's build, and the scan
-# checks of the built netlists beside the top's sign-off. The checks
-# that read the sign-off's netlists and parasitics (flat timing and
-# clock, SLVT share, power) follow both sign-offs. Both sign-offs run
-# with --release (every check, nothing may be open), which compares the
-# figures with runs/signoff.csv and cannot write it: after a change that
-# moves them, write the record first in a run of its own (make
-# top-signoff SIGNOFF_ARGS=--record) and commit it. Every step runs to
-# its end even when another fails, and the target fails if any did.
-# Each step's log and time go to build/release/.
-RELEASE_LOG = build/release
+# ------------------------------------------------------------------
+# Release checks
+# ------------------------------------------------------------------
+# The sign-offs and the own checks as the release runs them, each
+# stamped with the content of its inputs (flow/common/stage.mk): one
+# that passed is not run again until an input changes, and its folder
+# and log stay as they were.
+RELEASE_LOG    = build/release
+RELEASE_STAMPS = $(RELEASE_LOG)/stamps
+RELEASE_MAKE  := $(MAKE) --no-print-directory
+SIGNOFF_TOOL   = $(shell signoff --version 2>/dev/null)
+
+# $(call release_check,NAME,INPUTS,OUTPUTS,COMMAND)
+release_check = $(call stage,$(RELEASE_STAMPS)/$(1).json,$(2),$(3),,$(4))
+
+# Sign-off reads the sources, the specification, the bench's cases,
+# the committed views and the record besides the layouts. A run that
+# ends OPEN is not stamped.
+SIGNOFF_SOURCES = signoff rtl tb constraints designs design.json doc/specification.rst model tests/cases views \
+  runs/signoff.csv flow/attn_tile/config.mk flow/fascia_attn/config.mk
+TILE_SIGNED     = $(addprefix $(TILE_RESULTS)/,1_2_yosys.v 6_final.odb 6_final.gds) \
+  $(addprefix $(TILE_VIEWS)/,attn_tile.lef attn_tile_SS.lib attn_tile_TT.lib attn_tile_FF.lib)
+TOP_SIGNED      = $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 6_final.odb 6_final.gds) \
+  $(addprefix $(TOP_VIEWS)/,fascia_attn.lef fascia_attn_SS.lib fascia_attn_TT.lib fascia_attn_FF.lib)
+
+# $(call release_signoff,LEVEL,JOBS,LAYOUT FILES)
+release_signoff = $(call stage,$(RELEASE_STAMPS)/signoff_$(1).json,$(SIGNOFF_SOURCES) $(3),\
+  build/signoff/$(1).full/report.json,'tools=$(SIGNOFF_TOOL)',\
+  signoff run signoff/$(1).toml -j $(2) --release --out build/signoff/$(1).full '&&' \
+  grep -q '"verdict": "PASS"' build/signoff/$(1).full/report.json)
+
+.PHONY: release-tile-signoff release-top-signoff release-latency release-toggles release-scan-shift-tile \
+  release-scan-shift-top release-four-state-tile release-four-state-top release-power release-flat-timing \
+  release-flat-clock release-slvt-share
+
+# The tile's sign-off runs beside the top's routing at 14 threads.
+release-tile-signoff:
+	$(call release_signoff,attn_tile,4,$(TILE_SIGNED))
+
+release-top-signoff:
+	$(call release_signoff,fascia_attn,8,$(TILE_SIGNED) $(TOP_SIGNED))
+
+# RTL simulations
+release-latency:
+	$(call release_check,latency,$(ACTIVITY_SOURCES) design.json scripts/latency scripts/checks_activity.mk,\
+	  $(LATENCY_BUILD)/report.txt,$(RELEASE_MAKE) latency-check)
+
+release-toggles:
+	$(call release_check,toggles,$(ACTIVITY_SOURCES) design.json scripts/latency scripts/toggles \
+	  scripts/checks_activity.mk,$(TOGGLES_BUILD)/report.txt,$(RELEASE_MAKE) toggles-check)
+
+# Scan shift and four-state reset of the built netlists
+SCAN_CHECK_INPUTS = scripts/scan_shift scripts/four_state scripts/checks_scan.mk
+
+release-scan-shift-tile:
+	$(call release_check,scan_shift_tile,$(SCAN_SHIFT_TILE_NETLIST) $(SCAN_SHIFT_TILE_CHAINS) $(SCAN_CHECK_INPUTS),\
+	  build/scan_shift/tile/report.txt,$(RELEASE_MAKE) scan-shift-tile)
+
+release-scan-shift-top:
+	$(call release_check,scan_shift_top,$(SCAN_SHIFT_TOP_NETLIST) $(SCAN_SHIFT_TOP_CHAINS) \
+	  $(SCAN_SHIFT_TILE_NETLIST) $(SCAN_SHIFT_TILE_CHAINS) $(SCAN_CHECK_INPUTS),\
+	  build/scan_shift/top/report.txt,$(RELEASE_MAKE) scan-shift-top)
+
+release-four-state-tile:
+	$(call release_check,four_state_tile,$(FOUR_STATE_TILE_NETLIST) $(SCAN_CHECK_INPUTS),\
+	  build/four_state/tile/report.txt,$(RELEASE_MAKE) four-state-tile)
+
+release-four-state-top:
+	$(call release_check,four_state_top,$(FOUR_STATE_TOP_NETLIST) $(FOUR_STATE_TILE_NETLIST) $(SCAN_CHECK_INPUTS),\
+	  build/four_state/top/report.txt,$(RELEASE_MAKE) four-state-top)
+
+# Power ratios on the sign-off netlists and parasitics. Three jobs: the
+# simulator build takes two threads, and then the three windows'
+# simulations and STA sessions take one each.
+release-power:
+	$(call release_check,power,$(POWER_TILE_NETLIST) $(POWER_TILE_SPEF) $(POWER_TOP_NETLIST) \
+	  $(filter-out none,$(POWER_TOP_SPEF)) $(POWER_TB_FILES) scripts/power scripts/checks_power.mk,\
+	  $(POWER_OUT)/ratios.txt,$(RELEASE_MAKE) -j3 power-ratios)
+
+# Flat checks on the sign-off netlists and parasitics. Their files in
+# FLAT_OUT have names of their own, so they run side by side.
+FLAT_CHECK_INPUTS = $(FLAT_NETLISTS) $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_PARASITICS)/$(corner).spef \
+  $(FLAT_TILE_PARASITICS)/$(corner).spef) $(FLAT_SDC) scripts/flat scripts/checks_flat.mk
+
+release-flat-timing:
+	$(call release_check,flat_timing,$(FLAT_CHECK_INPUTS),\
+	  $(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/timing_$(corner).txt),$(RELEASE_MAKE) flat-timing)
+
+release-flat-clock:
+	$(call release_check,flat_clock,$(FLAT_CHECK_INPUTS),$(FLAT_OUT)/clock_budget.rpt,$(RELEASE_MAKE) flat-clock)
+
+release-slvt-share:
+	$(call release_check,slvt_share,$(FLAT_NETLISTS) scripts/flat scripts/checks_flat.mk,\
+	  $(FLAT_OUT)/slvt_share.rpt,$(RELEASE_MAKE) slvt-share)
+
+# ------------------------------------------------------------------
+# Release run
+# ------------------------------------------------------------------
+# The tile is placed first, beside the RTL checks. The tile's clock
+# tree, routing and views then run beside the top's synthesis,
+# floorplan and placement, which read the placed tile's views. The
+# top's clock tree waits for the routed tile's views, and the tile's
+# sign-off runs beside the top's back end; the scan checks of the built
+# netlists run beside the top's sign-off. The checks that read the
+# sign-off's netlists and parasitics (flat timing and clock, SLVT share,
+# power) follow both sign-offs, side by side.
+#
+# Both sign-offs run with --release (every check, nothing may be open),
+# which compares the figures with runs/signoff.csv and cannot write it:
+# after a change that moves them, write the record first in a run of its
+# own (make top-signoff SIGNOFF_ARGS=--record) and commit it. Every step
+# runs to its end even when another fails, and the target fails if any
+# did. Each step's log and time go to build/release/, and a step that
+# runs again appends to its log.
+#
+# Every stage and check is stamped with the content of its inputs, so
+# make signoff after an interruption or a change runs only what is out
+# of date. make -n signoff lists every step's commands in turn.
+RELEASE_DRY = $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 signoff:
 	mkdir -p $(RELEASE_LOG)
-	date -u +'start %FT%TZ' > $(RELEASE_LOG)/steps.txt
+	$(if $(RELEASE_DRY),:,date -u +'start %FT%TZ' >> $(RELEASE_LOG)/steps.txt)
 	status=0; \
+	$(if $(RELEASE_DRY),\
+	step() { echo "== step $$1"; shift; $(MAKE) --no-print-directory "$$@"; }; background=false,\
 	step() { local s=$$SECONDS name=$$1; shift; \
-	  if $(MAKE) --no-print-directory "$$@" > $(RELEASE_LOG)/$$name.log 2>&1; then r=pass; else r=FAIL; fi; \
+	  echo "== $$* at $$(date -u +%FT%TZ)" >> $(RELEASE_LOG)/$$name.log; \
+	  if $(MAKE) --no-print-directory "$$@" >> $(RELEASE_LOG)/$$name.log 2>&1; then r=pass; else r=FAIL; fi; \
 	  echo "$$r $$name $$((SECONDS - s)) s $$(date -u +%FT%TZ)" >> $(RELEASE_LOG)/steps.txt; test $$r = pass; }; \
-	step rtl-checks -k latency-check toggles-check & rtl=$$!; \
-	step tile-build tile-build || status=1; \
-	step tile-signoff tile-signoff SIGNOFF_ARGS=--release & tile=$$!; \
-	step top-build top-build || status=1; \
-	step scan-checks -k scan-shift-tile scan-shift-top four-state-tile four-state-top & scan=$$!; \
-	step top-signoff top-signoff SIGNOFF_ARGS=--release || status=1; \
-	wait $$rtl || status=1; wait $$tile || status=1; wait $$scan || status=1; \
-	step power-ratios power-ratios & power=$$!; \
-	step flat-checks -k flat-timing flat-clock slvt-share || status=1; \
+	background=true); \
+	later() { if $$background; then "$$@" & else "$$@"; fi; }; \
+	later step rtl-checks -k release-latency release-toggles; rtl=$$!; \
+	step tile-place -j3 tile-place tile-views || status=1; \
+	later step tile-build -j5 tile-build; tile=$$!; \
+	step top-place -j2 top-place || status=1; \
+	wait $$tile || status=1; \
+	later step tile-signoff release-tile-signoff; tile_signoff=$$!; \
+	step top-build -j5 top-build || status=1; \
+	later step scan-checks -k release-scan-shift-tile release-scan-shift-top release-four-state-tile \
+	  release-four-state-top; scan=$$!; \
+	step top-signoff release-top-signoff || status=1; \
+	wait $$rtl || status=1; wait $$tile_signoff || status=1; wait $$scan || status=1; \
+	later step power-ratios release-power; power=$$!; \
+	step flat-checks -k -j3 release-flat-timing release-flat-clock release-slvt-share || status=1; \
 	wait $$power || status=1; \
-	date -u +'end %FT%TZ' >> $(RELEASE_LOG)/steps.txt; cat $(RELEASE_LOG)/steps.txt; exit $$status
+	$(if $(RELEASE_DRY),exit 0,\
+	date -u +'end %FT%TZ' >> $(RELEASE_LOG)/steps.txt; cat $(RELEASE_LOG)/steps.txt; exit $$status)
 
 # ------------------------------------------------------------------
 # Continuous integration
