@@ -174,7 +174,7 @@ def write_stamp(path, state, outputs, seeded):
     missing = [output for output in outputs if not os.path.isfile(output)]
     if missing:
         for output in missing:
-            print(f"stage: output {output} was not written", file=sys.stderr)
+            print(f"stage: output {output} is missing", file=sys.stderr)
         return False
     state = dict(state)
     state["outputs"] = {output: file_digest(output) for output in outputs}
