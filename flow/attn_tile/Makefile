@@ -137,14 +137,18 @@ tile-report:
 # Each corner is written in a session of its own, because a session
 # with several corners gives every view the slow clock-to-output. The
 # sessions write the LEF to the results folder, where the final views
-# replace it, so each copies it to a file of its own.
+# replace it, so each copies it to a file of its own. The placed copy
+# stays out of the results folder: the GDS merge reads every LEF there,
+# and two macros of one name stop it.
+TILE_PLACED_LEF = $(TILE_WORK)/views_placed/attn_tile.lef
+
 tile-views: tile-views-slow tile-views-fast
 
 tile-views-slow: tile-placed
 	$(call tile_stage,views_slow,$(call tile_result,3_place.odb) flow/attn_tile/views.tcl,\
-	  $(call tile_result,attn_tile_slow.lib attn_tile_views_slow.sdc attn_tile_placed.lef),\
+	  $(call tile_result,attn_tile_slow.lib attn_tile_views_slow.sdc) $(TILE_PLACED_LEF),\
 	  $(call tile_orfs,8,run RUN_SCRIPT=flow/attn_tile/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow) '&&' \
-	  cp $(TILE_RESULTS)/attn_tile.lef $(TILE_RESULTS)/attn_tile_placed.lef)
+	  mkdir -p $(dir $(TILE_PLACED_LEF)) '&&' cp $(TILE_RESULTS)/attn_tile.lef $(TILE_PLACED_LEF))
 
 tile-views-fast: tile-placed
 	$(call tile_stage,views_fast,$(call tile_result,3_place.odb) flow/attn_tile/views.tcl,\
@@ -161,7 +165,9 @@ tile_view_stage = $(call tile_stage,views_$(2),$(call tile_result,6_final.odb 6_
 
 tile-views-final: tile-views-SS tile-views-TT tile-views-FF
 
-tile-views-SS: tile-final
+# The SS session rewrites the results folder's LEF, which the GDS merge
+# reads, so it waits for the merge.
+tile-views-SS: tile-final tile-gds
 	$(call tile_view_stage,slow,SS,1)
 
 tile-views-TT: tile-final

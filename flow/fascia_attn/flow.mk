@@ -24,7 +24,8 @@ TOP_REPORTS    = $(TOP_WORK)/reports/asap7/fascia_attn/$(TOP_VARIANT)
 # reopens no top stage.
 TILE_PLACED_DIR  ?= build/flow/attn_tile/results/asap7/attn_tile/base
 TILE_BUILT_VIEWS ?= build/flow/attn_tile/views
-TILE_LEF_SOURCE  ?= $(firstword $(wildcard $(TILE_BUILT_VIEWS)/attn_tile.lef) $(TILE_PLACED_DIR)/attn_tile_placed.lef)
+TILE_PLACED_LEF  ?= build/flow/attn_tile/views_placed/attn_tile.lef
+TILE_LEF_SOURCE  ?= $(firstword $(wildcard $(TILE_BUILT_VIEWS)/attn_tile.lef) $(TILE_PLACED_LEF))
 TOP_TILE_DIR     ?= $(TOP_WORK)/tile_placed
 TOP_TILE_VIEWS    = $(addprefix $(TOP_TILE_DIR)/,attn_tile.lef attn_tile_slow.lib attn_tile_fast.lib 1_2_yosys.v)
 
@@ -34,6 +35,9 @@ $(TILE_PLACED_DIR)/%:
 	@echo "$@ is missing: build the tile first"; exit 1
 
 $(TILE_BUILT_VIEWS)/%:
+	@echo "$@ is missing: build the tile first"; exit 1
+
+$(TILE_PLACED_LEF):
 	@echo "$@ is missing: build the tile first"; exit 1
 
 # cp, unless the content is the same. The copies are made on every call
@@ -238,7 +242,9 @@ top_view_stage = $(call top_stage,views_$(2),$(call top_result,6_final.odb 6_fin
 
 top-views: top-views-SS top-views-TT top-views-FF
 
-top-views-SS: top-final $(TOP_BUILT_TYPICAL)
+# The SS session rewrites the results folder's LEF, which the GDS merge
+# reads, so it waits for the merge.
+top-views-SS: top-final top-gds $(TOP_BUILT_TYPICAL)
 	$(call top_view_stage,slow,SS,1)
 
 top-views-TT: top-final $(TOP_BUILT_TYPICAL)
