@@ -126,7 +126,7 @@ release_signoff = $(call stage,$(RELEASE_STAMPS)/signoff_$(1).json,$(SIGNOFF_SOU
   release-scan-shift-top release-four-state-tile release-four-state-top release-power release-flat-timing \
   release-flat-clock release-slvt-share
 
-# The tile's sign-off runs beside the top's routing at 14 threads.
+# The tile's sign-off takes 4 jobs, beside the top's 14-thread routing.
 release-tile-signoff:
 	$(call release_signoff,attn_tile,4,$(TILE_SIGNED))
 
