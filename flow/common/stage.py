@@ -90,7 +90,7 @@ def parse(argv):
 
 
 # Variables set on make's command line reach every sub-make and so the
-# tools, so they count as settings. STAGE_MODE alone does not.
+# tools, so they count as settings, but for those that STAGE_FREE names.
 def make_overrides():
     flags = os.environ.get("MAKEFLAGS", "")
     if flags.startswith("-- "):
@@ -99,8 +99,9 @@ def make_overrides():
         words = flags.split(" -- ", 1)[1]
     else:
         return ""
+    free = set(os.environ.get("STAGE_FREE", "").split())
     kept = [word for word in words.replace("\\ ", "\0").split(" ")
-            if word and not word.startswith("STAGE_MODE=")]
+            if word and word.split("=", 1)[0] not in free]
     return " ".join(sorted(word.replace("\0", "\\ ") for word in kept))
 
 
