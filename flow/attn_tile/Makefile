@@ -141,24 +141,25 @@ tile-report:
 # stays out of the results folder: the GDS merge reads every LEF there,
 # and two macros of one name stop it.
 TILE_PLACED_LEF = $(TILE_WORK)/views_placed/attn_tile.lef
+VIEW_SCRIPTS    = flow/attn_tile/views.tcl flow/common/abstract_lef.py
 
 tile-views: tile-views-slow tile-views-fast
 
 tile-views-slow: tile-placed
-	$(call tile_stage,views_slow,$(call tile_result,3_place.odb) flow/attn_tile/views.tcl,\
-	  $(call tile_result,attn_tile_slow.lib attn_tile_views_slow.sdc) $(TILE_PLACED_LEF),\
+	$(call tile_stage,views_slow,$(call tile_result,3_place.odb) $(VIEW_SCRIPTS),\
+	  $(call tile_result,attn_tile_slow.lib attn_tile_slow_late.lib attn_tile_views_slow.sdc) $(TILE_PLACED_LEF),\
 	  $(call tile_orfs,8,run RUN_SCRIPT=flow/attn_tile/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow) '&&' \
 	  mkdir -p $(dir $(TILE_PLACED_LEF)) '&&' cp $(TILE_RESULTS)/attn_tile.lef $(TILE_PLACED_LEF))
 
 tile-views-fast: tile-placed
-	$(call tile_stage,views_fast,$(call tile_result,3_place.odb) flow/attn_tile/views.tcl,\
-	  $(call tile_result,attn_tile_fast.lib attn_tile_views_fast.sdc),\
+	$(call tile_stage,views_fast,$(call tile_result,3_place.odb) $(VIEW_SCRIPTS),\
+	  $(call tile_result,attn_tile_fast.lib attn_tile_fast_late.lib attn_tile_views_fast.sdc),\
 	  $(call tile_orfs,8,run RUN_SCRIPT=flow/attn_tile/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_LEF=0))
 
 # The top reads these, one Liberty file a corner, and the routed LEF.
 # $(call tile_view_stage,CORNER,NAME,LEF)
-tile_view_stage = $(call tile_stage,views_$(2),$(call tile_result,6_final.odb 6_final.spef) flow/attn_tile/views.tcl,\
-  $(TILE_VIEWS)/attn_tile_$(2).lib $(call tile_result,attn_tile_views_$(2).sdc) $(if $(filter 1,$(3)),$(TILE_VIEWS)/attn_tile.lef),\
+tile_view_stage = $(call tile_stage,views_$(2),$(call tile_result,6_final.odb 6_final.spef) $(VIEW_SCRIPTS),\
+  $(TILE_VIEWS)/attn_tile_$(2).lib $(TILE_VIEWS)/attn_tile_$(2)_late.lib $(call tile_result,attn_tile_views_$(2).sdc) $(if $(filter 1,$(3)),$(TILE_VIEWS)/attn_tile.lef),\
   $(call tile_orfs,8,run RUN_SCRIPT=flow/attn_tile/views.tcl RUN_LOG_NAME_STEM=6_views_$(2) VIEW_STAGE=6_final \
     CORNERS=$(1) VIEW_NAME=$(2) VIEW_DIR=$(TILE_VIEWS) VIEW_LEF=$(3)) \
   $(if $(filter 1,$(3)),'&&' cp $(TILE_RESULTS)/attn_tile.lef $(TILE_VIEWS)/attn_tile.lef))

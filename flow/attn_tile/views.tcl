@@ -70,6 +70,8 @@ if {$stage eq "6_final"} {
 # ------------------------------------------------------------------
 set view_lib $view_dir/${design}_$view_name.lib
 write_timing_model -library_name ${design}_$view_name -cell_name $design $view_lib
+write_timing_model -library_name ${design}_${view_name}_late -cell_name $design \
+  $view_dir/${design}_${view_name}_late.lib
 
 # ------------------------------------------------------------------
 # Early clock-to-output
@@ -85,7 +87,8 @@ write_timing_model -library_name ${design}_$view_name -cell_name $design $view_l
 # under the model's own conditions (no derates, port loads or port
 # delays), and each clock pin gets its early and late load as a range.
 # Setup through the outputs then reads the early arrival too, which
-# flat timing covers.
+# flat timing covers. The model as written, with the late arrival, stays
+# beside it as the _late view, for setup at the level above.
 unset_timing_derate
 set_load 0 [all_outputs]
 set view_slews {0 30 60 90 150}
@@ -234,8 +237,10 @@ utl::report [format "Early clock-to-output: %d tables over clock slews of %s ps,
   [llength $tables] [join $view_slews ", "] [expr {-[tcl::mathfunc::max {*}$shifts]}] [expr {-[tcl::mathfunc::min {*}$shifts]}]]
 
 if {![info exists ::env(VIEW_LEF)] || $::env(VIEW_LEF)} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/${design}_bbox.lef
-  exec python3 flow/common/abstract_lef.py $::env(TECH_LEF) $::env(RESULTS_DIR)/${design}_bbox.lef \
+  # The GDS merge reads every LEF in the results folder, so the
+  # abstract as written goes to the objects folder.
+  write_abstract_lef -bloat_occupied_layers $::env(OBJECTS_DIR)/${design}_bbox.lef
+  exec python3 flow/common/abstract_lef.py $::env(TECH_LEF) $::env(OBJECTS_DIR)/${design}_bbox.lef \
     $::env(RESULTS_DIR)/$design.lef >@ stdout
 }
 utl::report "Wrote $view_dir/${design}_$view_name.lib from $stage."
