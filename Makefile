@@ -88,7 +88,7 @@ top-signoff:
 	signoff run signoff/fascia_attn.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/fascia_attn.full
 
 # the project's own checks beside sign-off
-own-checks: flat-timing flat-clock slvt-share latency-check toggles-check scan-shift-tile scan-shift-top \
+own-checks: flat-timing flat-clock slvt-share latency-check toggles-check gate-check scan-shift-tile scan-shift-top \
   four-state-tile four-state-top power-ratios
 
 # ------------------------------------------------------------------
@@ -122,7 +122,7 @@ release_signoff = $(call stage,$(RELEASE_STAMPS)/signoff_$(1).json,$(SIGNOFF_SOU
   signoff run signoff/$(1).toml -j $(2) --release --out build/signoff/$(1).full '&&' \
   grep -q '"verdict": "PASS"' build/signoff/$(1).full/report.json)
 
-.PHONY: release-tile-signoff release-top-signoff release-latency release-toggles release-scan-shift-tile \
+.PHONY: release-tile-signoff release-top-signoff release-latency release-toggles release-gates release-scan-shift-tile \
   release-scan-shift-top release-four-state-tile release-four-state-top release-power release-flat-timing \
   release-flat-clock release-slvt-share
 
@@ -137,6 +137,10 @@ release-top-signoff:
 release-latency:
 	$(call release_check,latency,$(ACTIVITY_SOURCES) design.json scripts/latency scripts/checks_activity.mk,\
 	  $(LATENCY_BUILD)/report.txt,$(RELEASE_MAKE) latency-check)
+
+release-gates:
+	$(call release_check,gates,$(ACTIVITY_SOURCES) design.json tb/fascia_attn_gates.sv tests/normalizer_gate.sh \
+	  scripts/checks_activity.mk,$(GATES_BUILD)/report.txt,$(RELEASE_MAKE) gate-check)
 
 release-toggles:
 	$(call release_check,toggles,$(ACTIVITY_SOURCES) design.json scripts/latency scripts/toggles \
@@ -223,7 +227,7 @@ signoff:
 	  echo "$$r $$name $$((SECONDS - s)) s $$(date -u +%FT%TZ)" >> $(RELEASE_LOG)/steps.txt; test $$r = pass; }; \
 	background=true); \
 	later() { if $$background; then "$$@" & else "$$@"; fi; }; \
-	later step rtl-checks -k release-latency release-toggles; rtl=$$!; \
+	later step rtl-checks -k release-latency release-toggles release-gates; rtl=$$!; \
 	step tile-place -j3 tile-place tile-views || status=1; \
 	later step tile-build -j5 tile-build; tile=$$!; \
 	step top-place -j2 top-place || status=1; \

@@ -111,3 +111,25 @@ toggles-selftest: $(TOGGLES_BUILD)/c8/obj/trace_bench
 	grep -q "ERROR trace holds [0-9]* cycles, the bench ran" $(TOGGLES_SELFTEST)/cut.txt
 	rm -f $(TOGGLES_SELFTEST)/c8/flipped.vcd $(TOGGLES_SELFTEST)/c8/cut.vcd
 	@echo "toggles-selftest: the flipped bit and the cut trace failed"
+
+# ------------------------------------------------------------------
+# Normalizer clock gate
+# ------------------------------------------------------------------
+# Every bench run with each tile's normalizer gate judged from the tile
+# pins, and the self-test on a copy with u_tile0's first slot enable
+# stuck at 0, which must fail.
+.PHONY: gate-check gate-selftest
+
+GATES_BUILD := build/gates
+
+gate-check:
+	mkdir -p $(GATES_BUILD)
+	bash tests/normalizer_gate.sh $(GATES_BUILD)/c16 > $(GATES_BUILD)/c16.log 2>&1 \
+	  || { tail -20 $(GATES_BUILD)/c16.log; exit 1; }
+	COLUMNS=8 bash tests/normalizer_gate.sh $(GATES_BUILD)/c8 > $(GATES_BUILD)/c8.log 2>&1 \
+	  || { tail -20 $(GATES_BUILD)/c8.log; exit 1; }
+	tail -n 1 $(GATES_BUILD)/c16.log $(GATES_BUILD)/c8.log > $(GATES_BUILD)/report.txt
+	cat $(GATES_BUILD)/report.txt
+
+gate-selftest:
+	bash tests/normalizer_gate.sh --selftest $(GATES_BUILD)/selftest

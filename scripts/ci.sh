@@ -51,6 +51,7 @@ step model-test make --no-print-directory model-test
 step cases-check make --no-print-directory cases-check
 step function make --no-print-directory JOBS=6 function
 step assertions make --no-print-directory assertions
+step gate-selftest make --no-print-directory gate-selftest
 
 # ------------------------------------------------------------------
 # Placed tile and top
