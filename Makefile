@@ -122,7 +122,7 @@ release_signoff = $(call stage,$(RELEASE_STAMPS)/signoff_$(1).json,$(SIGNOFF_SOU
   signoff run signoff/$(1).toml -j $(2) --release --out build/signoff/$(1).full '&&' \
   grep -q '"verdict": "PASS"' build/signoff/$(1).full/report.json)
 
-.PHONY: release-tile-signoff release-top-signoff release-latency release-toggles release-gates release-scan-shift-tile \
+.PHONY: final-equal final-equal-tile final-equal-top release-tile-signoff release-top-signoff release-latency release-toggles release-gates release-scan-shift-tile \
   release-scan-shift-top release-four-state-tile release-four-state-top release-power release-flat-timing \
   release-flat-clock release-slvt-share
 
@@ -174,10 +174,10 @@ release-power:
 	  $(filter-out none,$(POWER_TOP_SPEF)) $(POWER_TB_FILES) scripts/power scripts/checks_power.mk,\
 	  $(POWER_OUT)/ratios.txt,$(RELEASE_MAKE) -j3 power-ratios)
 
-# Flat checks on the sign-off netlists and parasitics. Their files in
+# Flat checks on the final netlists and extraction. Their files in
 # FLAT_OUT have names of their own, so they run side by side.
-FLAT_CHECK_INPUTS = $(FLAT_NETLISTS) $(foreach corner,$(FLAT_CORNERS),$(FLAT_TOP_PARASITICS)/$(corner).spef \
-  $(FLAT_TILE_PARASITICS)/$(corner).spef) $(FLAT_SDC) scripts/flat scripts/checks_flat.mk
+FLAT_CHECK_INPUTS = $(FLAT_NETLISTS) $(TOP_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.spef $(FLAT_SDC) \
+  scripts/flat scripts/checks_flat.mk
 
 release-flat-timing:
 	$(call release_check,flat_timing,$(FLAT_CHECK_INPUTS),\
@@ -190,6 +190,15 @@ release-slvt-share:
 	$(call release_check,slvt_share,$(FLAT_NETLISTS) scripts/flat scripts/checks_flat.mk,\
 	  $(FLAT_OUT)/slvt_share.rpt,$(RELEASE_MAKE) slvt-share)
 
+# The flow's final netlist and SPEF of each level against sign-off's export
+final-equal: final-equal-tile final-equal-top
+
+final-equal-tile:
+	python3 -B scripts/final_equal.py $(TILE_RESULTS) build/signoff/attn_tile.full
+
+final-equal-top:
+	python3 -B scripts/final_equal.py $(TOP_RESULTS) build/signoff/fascia_attn.full
+
 # ------------------------------------------------------------------
 # Release run
 # ------------------------------------------------------------------
@@ -197,10 +206,10 @@ release-slvt-share:
 # tree, routing and views then run beside the top's synthesis,
 # floorplan and placement, which read the placed tile's views. The
 # top's clock tree waits for the routed tile's views, and the tile's
-# sign-off runs beside the top's back end; the scan checks of the built
-# netlists run beside the top's sign-off. The checks that read the
-# sign-off's netlists and parasitics (flat timing and clock, SLVT share,
-# power) follow both sign-offs, side by side.
+# sign-off runs beside the top's back end. The scan checks, flat timing
+# and clock, SLVT share and power read the flow's final netlists and
+# extraction and run beside the top's sign-off; final-equal then shows
+# that sign-off read the same netlists and parasitics.
 #
 # Both sign-offs run with --release (every check, nothing may be open),
 # which compares the figures with runs/signoff.csv and cannot write it:
@@ -236,11 +245,12 @@ signoff:
 	step top-build -j5 top-build || status=1; \
 	later step scan-checks -k release-scan-shift-tile release-scan-shift-top release-four-state-tile \
 	  release-four-state-top; scan=$$!; \
+	later step power-ratios release-power; power=$$!; \
+	later step flat-checks -k -j3 release-flat-timing release-flat-clock release-slvt-share; flat=$$!; \
 	step top-signoff release-top-signoff || status=1; \
 	wait $$rtl || status=1; wait $$tile_signoff || status=1; wait $$scan || status=1; \
-	later step power-ratios release-power; power=$$!; \
-	step flat-checks -k -j3 release-flat-timing release-flat-clock release-slvt-share || status=1; \
-	wait $$power || status=1; \
+	wait $$power || status=1; wait $$flat || status=1; \
+	step final-equal -k final-equal || status=1; \
 	$(if $(RELEASE_DRY),exit 0,\
 	date -u +'end %FT%TZ' >> $(RELEASE_LOG)/steps.txt; cat $(RELEASE_LOG)/steps.txt; exit $$status)
 

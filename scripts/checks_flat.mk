@@ -15,12 +15,21 @@ FLAT_MAKE          = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST
 # ------------------------------------------------------------------
 # Inputs
 # ------------------------------------------------------------------
-FLAT_TILE_RUN        ?= build/signoff/attn_tile.full
-FLAT_TOP_RUN         ?= build/signoff/fascia_attn.full
-FLAT_TILE_NETLIST    ?= $(FLAT_TILE_RUN)/layout/final.v
-FLAT_TOP_NETLIST     ?= $(FLAT_TOP_RUN)/layout/final.v
-FLAT_TILE_PARASITICS ?= $(FLAT_TILE_RUN)/parasitics
-FLAT_TOP_PARASITICS  ?= $(FLAT_TOP_RUN)/parasitics
+# The flow's final netlists and extraction, so that the checks run beside
+# sign-off. Sign-off exports the same netlist and, but for the escaping of
+# hierarchy dividers in net names, the same SPEF at every corner (run R20;
+# make final-equal compares them after each sign-off).
+FLAT_TILE_NETLIST    ?= $(TILE_RESULTS)/6_final.v
+FLAT_TOP_NETLIST     ?= $(TOP_RESULTS)/6_final.v
+FLAT_TILE_PARASITICS ?= $(TILE_WORK)/parasitics
+FLAT_TOP_PARASITICS  ?= $(TOP_WORK)/parasitics
+FLAT_CORNER_SPEFS     = $(foreach corner,SS TT FF,$(TILE_WORK)/parasitics/$(corner).spef $(TOP_WORK)/parasitics/$(corner).spef)
+
+$(TILE_WORK)/parasitics/%.spef: $(TILE_RESULTS)/6_final.spef
+	mkdir -p $(@D) && ln -sfn $(abspath $<) $@
+
+$(TOP_WORK)/parasitics/%.spef: $(TOP_RESULTS)/6_final.spef
+	mkdir -p $(@D) && ln -sfn $(abspath $<) $@
 FLAT_TOP_ODB         ?= build/flow/fascia_attn/results/asap7/fascia_attn/base/3_place.odb
 FLAT_TILE_VIEW_SS    ?= build/flow/attn_tile/views/attn_tile_SS.lib
 
@@ -70,7 +79,7 @@ flat_session = FLAT_CORNER=$(1) FLAT_LIBS='$(call flat_libs,$(1))' FLAT_TOP=$(FL
 # ------------------------------------------------------------------
 # Flat timing
 # ------------------------------------------------------------------
-flat-timing:
+flat-timing: $(FLAT_CORNER_SPEFS)
 	@mkdir -p $(FLAT_OUT)
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do \
@@ -101,7 +110,7 @@ FLAT_BUDGET_ARGS  ?= $(addprefix --block-instance ,$(FLAT_TILES)) $(addprefix --
 .PHONY: $(FLAT_CLOCK_TARGETS)
 
 # one session a corner, which make -j can run side by side
-$(FLAT_CLOCK_TARGETS): flat-clock-%:
+$(FLAT_CLOCK_TARGETS): flat-clock-%: $(FLAT_CORNER_SPEFS)
 	@mkdir -p $(FLAT_OUT)
 	@rm -f $(FLAT_OUT)/clock_tree_$*.tsv $(FLAT_OUT)/port_registers_$*.tsv $(FLAT_OUT)/clock_skew_$*.rpt
 	@echo "flat clock $*: log $(FLAT_OUT)/clock_$*.log"

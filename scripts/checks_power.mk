@@ -10,10 +10,11 @@
 # ------------------------------------------------------------------
 POWER_FLOW_HOME      ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 POWER_LIB_DIR        ?= $(POWER_FLOW_HOME)/platforms/asap7/lib/NLDM
-POWER_TILE_NETLIST   ?= build/signoff/attn_tile.full/layout/final.v
-POWER_TILE_SPEF      ?= build/signoff/attn_tile.full/parasitics/SS.spef
-POWER_TOP_NETLIST    ?= build/signoff/fascia_attn.full/layout/final.v
-POWER_TOP_SPEF       ?= build/signoff/fascia_attn.full/parasitics/SS.spef
+# the flow's final netlists and extraction, as the flat checks read them
+POWER_TILE_NETLIST   ?= $(TILE_RESULTS)/6_final.v
+POWER_TILE_SPEF      ?= $(TILE_RESULTS)/6_final.spef
+POWER_TOP_NETLIST    ?= $(TOP_RESULTS)/6_final.v
+POWER_TOP_SPEF       ?= $(TOP_RESULTS)/6_final.spef
 POWER_TRIAL_ODB      ?= build/flow/fascia_attn/results/asap7/fascia_attn/base/3_place.odb
 
 # Slow corner as the flow's WC corner: SS, 0.63 V, 100 C

@@ -122,6 +122,7 @@ def build(args):
     }
     for corner in CORNERS:
         sources[f"top/{top}_{corner}.lib"] = Path(args.top_views) / f"{top}_{corner}.lib"
+        sources[f"top/{top}_{corner}_late.lib"] = Path(args.top_views) / f"{top}_{corner}_late.lib"
         sources[f"top/{top}_{corner}.spef"] = Path(args.top_signoff) / "parasitics" / f"{corner}.spef"
         sources[f"tile/{tile}_{corner}.lib"] = Path(args.tile_views) / f"{tile}_{corner}.lib"
     for mode in MODES:
