@@ -165,14 +165,14 @@ export ECO_CLOCK_SLEW     = 55
 # pclk pins that the ECO did not see at 55 ps
 export ECO_TRIM_SLEW      = 50
 
-# The metal ECO after the trim (fix.tcl), which keeps every untouched
-# wire. Clock pins: 60 ps at TT is the limit; pclk's leaf nets in the
-# spine reach registers 40 um away (run R16: 61.3 ps). Signal pins:
-# 320 ps at SS is the limit (run R16: 324.9 ps on a 147 um net). The
-# stream ports' neighbour as flat timing models it: 595 ps for setup
-# into the block at SS, and the block's largest insertion at FF for
-# hold at the outputs (run R16 after the trim: 401.2 ps, the outputs
-# 40.7 ps short), with a few ps over it.
+# The post-route ECO after the trim (fix.tcl), which keeps the clock
+# nets' wires. Clock pins: 60 ps at TT is the limit; pclk's leaf nets
+# in the spine reach registers 40 um away (run R16: 61.3 ps). Signal
+# pins: 320 ps at SS is the limit (run R16: 324.9 ps on a 147 um net).
+# The stream ports' neighbour as flat timing models it: 595 ps for
+# setup into the block at SS, and the block's largest insertion at FF
+# for hold at the outputs (run R16 after the trim: 401.2 ps, the
+# outputs 40.7 ps short), with a few ps over it.
 export FIX_CLOCK_SLEW     = 56
 export FIX_CLOCK_REACH    = 20
 export FIX_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_R
@@ -182,6 +182,9 @@ export FIX_STREAM_LATE    = 595
 export FIX_STREAM_EARLY   = 406
 export FIX_SETUP_MARGIN   = 5
 export FIX_HOLD_MARGIN    = 8
+# Every signal net is routed again (signal). With only the changed nets
+# (run R18) or also their neighbours (run R21) unrouted, the router
+# stopped on a kept wire (DRT-1231, see fix.tcl).
 export FIX_REROUTE        = signal
 # Drivers of nets whose sinks see more than VT_SLEW at SS after the
 # metal ECO's route take the next faster flavour (slew_vt.tcl): 10 ps

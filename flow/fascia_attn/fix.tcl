@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------
 # fix.tcl
-# Metal ECO on the routed and trimmed top: the last hold, slew and
-# stream port misses
+# Post-route ECO on the trimmed top: last hold, slew and port misses
 # ------------------------------------------------------------------
 # Run through ORFS ('make run') on the trimmed database (FIX_INPUT), whose
-# wires are those of the second ECO pass (FIX_WIRES).
+# wires are those of the second ECO pass (FIX_WIRES). New cells are
+# placed among the routed ones, so this is not a metal-only change.
 # Unlike eco.tcl, the clock nets keep their wires unless the edits
 # change them, so the clock groups that the two ECO passes and the trim
 # balanced keep their arrivals. The edits:
@@ -318,9 +318,13 @@ foreach inst [$block getInsts] {
 utl::report "fix: $added cells added, $rerouted nets lose their wires"
 global_route -end_incremental
 
-# With only the changed nets' wires gone, the router stopped in its
-# third pass on a pin of an untouched net next to new cells (DRT-1231,
-# u_loader/write_data[88] SE, run R18). FIX_REROUTE = signal routes
+# A kept wire can meet a pin on its M2 part away from the pin's access
+# points (net5877 at u_loader/write_data[88] SE lands a V2 1 um from
+# it). When a repair pass of the router rips up such a net in a box
+# that holds the contact but no access point, the router stops with
+# DRT-1231: run R18 with only the changed nets unrouted, and run R21
+# with their neighbours unrouted too (SI of
+# u_spine/g_pair[0].u_stage/mid_data[70]). FIX_REROUTE = signal routes
 # every signal net again on its guides and keeps the clock nets' wires,
 # so that the clock arrivals stay as balanced.
 if {$::env(FIX_REROUTE) eq "signal"} {
