@@ -18,8 +18,6 @@ load_design $::env(ECO_INPUT) 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set delay_master [$db findMaster $::env(CLOCK_DELAY_BUFFER)]
-set eco_step     $::env(CLOCK_DELAY_STEP)
 set eco_hold     $::env(ECO_HOLD_MARGIN)
 
 proc eco_extract {name} {
@@ -31,14 +29,6 @@ proc eco_extract {name} {
 
 proc eco_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc eco_late {names} {
-  set sum 0.0
-  foreach name $names {
-    set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $names]}]
 }
 
 # ------------------------------------------------------------------
@@ -76,64 +66,8 @@ global_route -start_incremental
 # ------------------------------------------------------------------
 # Clock groups
 # ------------------------------------------------------------------
-# A group's entry is the input of the buffer or gate at its head: the
-# leaf buffers of the direct registers, the clock gates and the SRAM
-# buffers. Delay buffers in front of an entry belong to its group.
-proc eco_sinks_below {net} {
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match BUF* [$master getName]] && ![$master isBlock]} {
-        set below [[$inst findITerm Y] getNet]
-        if {$below ne "NULL"} {
-          lappend pending $below
-        }
-      } else {
-        lappend sinks [eco_pin_name $iterm]
-      }
-    }
-  }
-  return $sinks
-}
-
-set groups [dict create]
-foreach inst [$block getInsts] {
-  set name   [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    set sinks [eco_sinks_below [[$inst findITerm GCLK] getNet]]
-    set entry [$inst findITerm CLK]
-  } elseif {[string match leaf_*_buffer $name] || [string match clk_sram_*_buffer $name]} {
-    set sinks [eco_sinks_below [[$inst findITerm Y] getNet]]
-    set entry [$inst findITerm A]
-  } else {
-    continue
-  }
-  set sinks [lsearch -all -inline -not -glob $sinks u_tile*]
-  set clocks [lmap clock [get_property [get_pins [eco_pin_name $entry]] clocks] {get_name $clock}]
-  if {[llength $sinks] && "clk_core" in $clocks} {
-    dict set groups $name [list $entry $sinks]
-  }
-}
-
-# The delay buffer that drives an entry directly, if one does
-proc eco_delay_in_front {iterm} {
-  set net [$iterm getNet]
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal] && [regexp {^(clk|eco)_delay_} [[$other getInst] getName]]} {
-      return [$other getInst]
-    }
-  }
-  return ""
-}
+source flow/fascia_attn/clock_groups.tcl
+set groups [clock_groups]
 
 # ------------------------------------------------------------------
 # Tile feed
@@ -192,95 +126,10 @@ foreach inst [$block getInsts] {
 utl::report "eco clock slew: $resized_clock tree buffers resized"
 
 # ------------------------------------------------------------------
-# Stream port registers
-# ------------------------------------------------------------------
-# Registers on paths from and to the stream ports, whose clock must
-# arrive inside the port window (specification, section 9.2).
-set port_pins [dict create]
-foreach path_end [find_timing_paths -from [get_ports {s_axis_* m_axis_tready}] -path_delay max \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-  set cell [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
-  dict set port_pins [string map {\\ {}} $cell]/CLK 1
-}
-foreach path_end [find_timing_paths -to [get_ports {m_axis_* s_axis_tready}] -path_delay max \
-                    -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set cell [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
-  dict set port_pins [string map {\\ {}} $cell]/CLK 1
-}
-
-# ------------------------------------------------------------------
 # Clock balance
 # ------------------------------------------------------------------
-# A group that holds a stream port register keeps its mean late arrival
-# in the port window and the rest in the sink window. A group outside
-# its window gains or loses whole delay buffers at its entry. A buffer
-# is removed only where a balance put one, at the tree or in an earlier
-# pass.
-set eco_added 0
-set eco_removed 0
-set eco_index 0
-dict for {name group} $groups {
-  lassign $group entry sinks
-  set at_port 0
-  foreach sink $sinks {
-    if {[dict exists $port_pins [string map {\\ {}} $sink]]} {
-      set at_port 1
-      break
-    }
-  }
-  lassign [expr {$at_port ? $::env(ECO_PORT_WINDOW) : $::env(ECO_CLOCK_WINDOW)}] lowest highest
-  set mean [eco_late $sinks]
-  set count 0
-  if {$mean < $lowest} {
-    set count [expr {int(ceil(($lowest - $mean) / $eco_step))}]
-  } elseif {$mean > $highest} {
-    set count [expr {-int(ceil(($mean - $highest) / $eco_step))}]
-  }
-  if {$count} {
-    utl::report [format "eco clock group %-50s %s mean %.1f ps, window %s to %s, %+d buffers" $name \
-      [expr {$at_port ? "port" : "    "}] $mean $lowest $highest $count]
-  }
-  while {$count > 0} {
-    # names stay unique over both passes
-    while {[$block findInst eco_delay_${eco_index}_buffer] ne "NULL"} {
-      incr eco_index
-    }
-    set net [$entry getNet]
-    set buffer [odb::dbInst_create $block $delay_master eco_delay_${eco_index}_buffer]
-    set fed [odb::dbNet_create $block eco_delay_$eco_index]
-    $fed setSigType CLOCK
-    $entry disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $fed
-    $entry connect $fed
-    lassign [[$entry getInst] getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set entry [$buffer findITerm A]
-    incr eco_added
-    incr count -1
-  }
-  while {$count < 0} {
-    set delay [eco_delay_in_front $entry]
-    if {$delay eq ""} {
-      break
-    }
-    set input [[$delay findITerm A] getNet]
-    set output [[$delay findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $delay} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $output
-    incr eco_removed
-    incr count
-  }
-  dict set groups $name [list $entry $sinks]
-}
-utl::report "eco clock balance: $eco_added delay buffers added, $eco_removed removed"
+set port_pins [stream_port_pins]
+set groups [balance_clock_groups $groups $port_pins eco]
 
 # ------------------------------------------------------------------
 # Setup, hold and slew
@@ -360,7 +209,7 @@ orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 eco_extract eco_after
 dict for {name group} $groups {
   utl::report [format "eco clock group %-50s %5d sinks, mean %.1f ps" $name [llength [lindex $group 1]] \
-    [eco_late [lindex $group 1]]]
+    [group_late [lindex $group 1]]]
 }
 report_worst_slack -max
 report_worst_slack -min

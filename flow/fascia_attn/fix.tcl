@@ -3,23 +3,24 @@
 # Post-route ECO on the trimmed top: last hold, slew and port misses
 # ------------------------------------------------------------------
 # Run through ORFS ('make run') on the trimmed database (FIX_INPUT), whose
-# wires are those of the second ECO pass (FIX_WIRES). New cells are
-# placed among the routed ones, so this is not a metal-only change.
-# Unlike eco.tcl, the clock nets keep their wires unless the edits
-# change them, so the clock groups that the two ECO passes and the trim
-# balanced keep their arrivals. The edits:
+# wires are those of the ECO pass (FIX_WIRES). New cells are placed among
+# the routed ones, so this is not a metal-only change. Unlike eco.tcl,
+# the clock nets keep their wires unless the edits change them, so the
+# clock groups that this stage balances keep their arrivals. The edits:
 #  - a leaf clock net whose far register pins see more than FIX_CLOCK_SLEW
 #    gets a buffer at those registers (pclk in run R16: 61.3 ps at TT
 #    against 60, a leaf buffer in the spine driving registers 40 um away);
 #  - a signal net whose far pins see more than FIX_SLEW gets a buffer at
 #    those pins (run R16: 324.9 ps against 320 at SS after a 147 um net);
+#  - a clock group outside its window gains or loses delay buffers at its
+#    entry, as in the ECO pass;
 #  - setup and hold repair against the block's constraints and, for the
 #    stream ports, against an outside clock as the flat timing check
 #    models the neighbour (specification, section 9.2): at FIX_STREAM_LATE
 #    for setup into the block and at FIX_STREAM_EARLY for hold at the
 #    outputs, the block's largest insertion at FF.
-# Parasitics are those that the second ECO pass extracted from this
-# route; the trim changed only threshold voltages, not wires.
+# Parasitics are those that the ECO pass extracted from this route; the
+# trim changed only threshold voltages, not wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(FIX_INPUT) 5_1_grt.sdc
@@ -253,6 +254,15 @@ foreach net [$block getNets] {
 }
 utl::report "fix slew: $split_signal nets split"
 fix_report "fix after splits"
+
+# ------------------------------------------------------------------
+# Clock balance
+# ------------------------------------------------------------------
+# The ECO pass balanced the groups on its trial route, and its full route
+# then moved them (run R16: group means by up to 25 ps). The groups are
+# balanced here on the routed wires, which the clock nets keep.
+source flow/fascia_attn/clock_groups.tcl
+set groups [balance_clock_groups [clock_groups] [stream_port_pins] fix]
 
 # ------------------------------------------------------------------
 # Setup and hold

@@ -84,7 +84,7 @@ $(TOP_BUILT_DIR)/1_2_yosys.v: $(TILE_PLACED_DIR)/1_2_yosys.v top-copies-always
 top_orfs       = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),$(1),TILE_VIEW_DIR=$(TOP_TILE_DIR) $(2))
 top_built_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),$(1),TILE_VIEW_DIR=$(TOP_BUILT_DIR) $(2))
 
-.PHONY: top-synth top-floorplan top-placed top-place top-cts top-grt top-trial top-route top-eco top-eco2 top-trim \
+.PHONY: top-synth top-floorplan top-placed top-place top-cts top-grt top-trial top-route top-eco top-trim \
   top-post-eco top-vt top-fill top-final top-gds top-views top-views-SS top-views-TT top-views-FF top-build \
   top-report top-picture top-report-place top-report-cts top-report-grt top-report-final top-early top-elapsed
 
@@ -160,45 +160,38 @@ top-trial: top-grt
 	  $(call top_built_orfs,14,do-5_2_route DETAILED_ROUTE_END_ITERATION=0) '&&' \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_trial.odb)
 
-# Two passes: the second corrects what the first pass's full route moved
-# (run R16: clock group means up to 25 ps, hold by 14 ps). Each pass
-# writes its extraction to eco_after.spef, which the trim and the
-# post-route ECO read from the second.
+# One ECO pass on the trial route: clock balance, hold and slew, then a
+# full route. It writes its extraction to eco_after.spef, which the trim
+# and the post-route ECO read. The post-route ECO balances the clock
+# groups again on the routed wires, where a second pass with its own full
+# route did so until run R20.
 top-eco: top-trial
 	$(call top_stage,eco1,$(call top_result,5_2_trial.odb 5_1_grt.sdc route.guide) $(TOP_BUILT_FILES) \
-	  flow/fascia_attn/eco.tcl,\
-	  $(call top_result,5_2_eco1.odb),\
+	  flow/fascia_attn/eco.tcl flow/fascia_attn/clock_groups.tcl,\
+	  $(call top_result,5_2_eco1.odb) $(TOP_OBJECTS)/eco_after.spef,\
 	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/eco.tcl RUN_LOG_NAME_STEM=5_2_eco1 \
 	    ECO_INPUT=5_2_trial.odb ECO_OUTPUT=5_2_eco1.odb))
 
-top-eco2: top-eco
-	$(call top_stage,eco2,$(call top_result,5_2_eco1.odb 5_1_grt.sdc route.guide) $(TOP_BUILT_FILES) \
-	  flow/fascia_attn/eco.tcl,\
-	  $(call top_result,5_2_eco2.odb) $(TOP_OBJECTS)/eco_after.spef,\
-	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/eco.tcl RUN_LOG_NAME_STEM=5_2_eco2 \
-	    ECO_INPUT=5_2_eco1.odb ECO_OUTPUT=5_2_eco2.odb))
-
 # Threshold voltage trim of groups still late, on the routed database
-top-trim: top-eco2
-	$(call top_stage,trim,$(call top_result,5_2_eco2.odb 5_1_grt.sdc) $(TOP_OBJECTS)/eco_after.spef \
+top-trim: top-eco
+	$(call top_stage,trim,$(call top_result,5_2_eco1.odb 5_1_grt.sdc) $(TOP_OBJECTS)/eco_after.spef \
 	  $(TOP_BUILT_FILES) flow/fascia_attn/clock_trim.tcl,\
 	  $(call top_result,5_2_trim.odb),\
 	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/clock_trim.tcl RUN_LOG_NAME_STEM=5_2_trim \
-	    TRIM_INPUT=5_2_eco2.odb TRIM_OUTPUT=5_2_trim.odb))
+	    TRIM_INPUT=5_2_eco1.odb TRIM_OUTPUT=5_2_trim.odb))
 
 # Post-route ECO on the trimmed database (flow/fascia_attn/fix.tcl): the
 # last hold, slew and stream port misses, with cells placed and the
 # changed nets routed again
 top-post-eco: top-trim
-	$(call top_stage,post_eco,$(call top_result,5_2_trim.odb 5_2_eco2.odb 5_1_grt.sdc) $(TOP_OBJECTS)/eco_after.spef \
-	  $(TOP_BUILT_FILES) flow/fascia_attn/fix.tcl,\
+	$(call top_stage,post_eco,$(call top_result,5_2_trim.odb 5_2_eco1.odb 5_1_grt.sdc) $(TOP_OBJECTS)/eco_after.spef \
+	  $(TOP_BUILT_FILES) flow/fascia_attn/fix.tcl flow/fascia_attn/clock_groups.tcl,\
 	  $(call top_result,5_2_fix.odb) $(TOP_OBJECTS)/fix_after.spef,\
 	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_fix \
-	    FIX_INPUT=5_2_trim.odb FIX_WIRES=5_2_eco2.odb FIX_OUTPUT=5_2_fix.odb))
+	    FIX_INPUT=5_2_trim.odb FIX_WIRES=5_2_eco1.odb FIX_OUTPUT=5_2_fix.odb))
 
 # Faster flavour for the drivers of nets still near the slew limit on
-# the post-route ECO's route, and named clock cells
-# (flow/fascia_attn/vt_swap.tcl)
+# the post-route ECO's route (flow/fascia_attn/vt_swap.tcl)
 top-vt: top-post-eco
 	$(call top_stage,vt,$(call top_result,5_2_fix.odb 5_1_grt.sdc) $(TOP_OBJECTS)/fix_after.spef \
 	  $(TOP_BUILT_FILES) flow/fascia_attn/vt_swap.tcl,\
