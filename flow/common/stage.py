@@ -21,8 +21,19 @@ import time
 STAMP_FORMAT = 1
 
 
+# A makefile's comment lines are left out of its digest, so that a
+# comment edit in a level's settings redoes no stage. A comment line that
+# follows a continued line still counts, since it ends that line.
 def file_digest(path):
     digest = hashlib.sha256()
+    if path.endswith(".mk"):
+        continued = False
+        with open(path, "rb") as handle:
+            for line in handle:
+                if continued or not line.lstrip().startswith(b"#"):
+                    digest.update(line)
+                continued = line.rstrip(b"\r\n").endswith(b"\\")
+        return digest.hexdigest()
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
