@@ -154,7 +154,8 @@ export HOLD_SLACK_MARGIN      = 0
 # 540 to 578, near the tiles' registers and with room for a group's own
 # spread under the insertion limit of 595. Both windows are wider than
 # one delay buffer (24.5 ps). The hold margin covers what the full route
-# after each pass moves (run R16: +4 ps repaired, -10 ps routed).
+# after the pass moves (run R16: +4 ps repaired, -10 ps routed). The
+# post-route ECO balances the groups again to the same windows.
 export ECO_PORT_WINDOW    = 556 581
 export ECO_CLOCK_WINDOW   = 540 578
 export ECO_SETUP_MARGIN   = 5
@@ -166,7 +167,7 @@ export ECO_CLOCK_SLEW     = 55
 export ECO_TRIM_SLEW      = 50
 
 # The post-route ECO after the trim (fix.tcl), which keeps the clock
-# nets' wires. Clock pins: 60 ps at TT is the limit; pclk's leaf nets
+# nets' wires unless its edits change them. Clock pins: 60 ps at TT is the limit; pclk's leaf nets
 # in the spine reach registers 40 um away (run R16: 61.3 ps). Signal
 # pins: 320 ps at SS is the limit (run R16: 324.9 ps on a 147 um net).
 # The stream ports' neighbour as flat timing models it: 595 ps for
@@ -187,7 +188,7 @@ export FIX_HOLD_MARGIN    = 8
 # stopped on a kept wire (DRT-1231, see fix.tcl).
 export FIX_REROUTE        = signal
 # Drivers of nets whose sinks see more than VT_SLEW at SS after the
-# metal ECO's route take the next faster flavour (vt_swap.tcl): 10 ps
+# post-route ECO's route take the next faster flavour (vt_swap.tcl): 10 ps
 # under the limit of 320 ps, as FIX_SLEW (run R20: 320.6 ps at one pin).
 export VT_SLEW            = 310
 

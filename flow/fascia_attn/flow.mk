@@ -143,8 +143,8 @@ top-cts: top-placed $(TOP_BUILT_FILES)
 	  $(call top_result,4_1_cts.odb 4_cts.odb 4_cts.sdc),\
 	  $(call top_built_orfs,14,do-cts))
 
-# Routing: global route, a trial detailed route of one pass, two ECO
-# passes on its extracted wires (clock balance, hold and slew, then the
+# Routing: global route, a trial detailed route of one pass, the ECO
+# pass on its extracted wires (clock balance, hold and slew, then the
 # detailed route again, flow/fascia_attn/eco.tcl), the trim, the
 # post-route ECO, the flavour swap and fill.
 top-grt: top-cts

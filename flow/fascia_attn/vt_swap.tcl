@@ -1,18 +1,18 @@
 # ------------------------------------------------------------------
 # vt_swap.tcl
-# Faster drivers for the last slow nets after the metal ECO
+# Faster drivers for the last slow nets after the post-route ECO
 # ------------------------------------------------------------------
-# Run through ORFS ('make run') on the metal ECO's routed database
+# Run through ORFS ('make run') on the post-route ECO's routed database
 # (VT_INPUT, written to VT_OUTPUT). A signal net whose sinks see more
 # than VT_SLEW at any loaded corner gets the next faster flavour of its
 # driver (RVT to LVT, LVT to SLVT; flops, clock gates and the rest of
 # DONT_USE_CELLS are never taken). The flavours share one footprint, so
 # no wire changes and the extracted parasitics stay valid. Reason: after
-# the metal ECO's own route, run R20's sign-off found one pin over the
+# the post-route ECO's own route, run R20's sign-off found one pin over the
 # slew limit of 320 ps at SS (u_spine/g_pair[3].u_stage/mid_data[225] D,
-# 320.6 ps), which the metal ECO's extraction after its route showed too
+# 320.6 ps), which the post-route ECO's extraction after its route showed too
 # (320.62 ps).
-# The parasitics are those that the metal ECO extracted after it wrote
+# The parasitics are those that the post-route ECO extracted after it wrote
 # its database; an extraction in this session would drop the router's
 # patches from the database written here (see clock_trim.tcl).
 
