@@ -17,7 +17,9 @@ View     Contents
 =======  =============================================================================
 GDS      fascia_attn with its tiles and SRAMs
 LEF      Outline, signal pins and supply pins (section 7), obstructions on M1 to M9
-Liberty  Timing views at SS, TT and FF, each written in a session of its own
+Liberty  Timing views at SS, TT and FF, each written in a session of its own, in two
+         files a corner: fascia_attn_CORNER.lib with the early clock-to-output
+         arrival, for hold, and fascia_attn_CORNER_late.lib with the late one, for setup
 netlist  Final Verilog netlist
 SPEF     Extracted parasitics at each corner
 SDC      Constraints of the func and shift modes
@@ -294,10 +296,11 @@ VDD   M9     1.6 um  10.8 um  40     8.560 to 431.360    2.151 to 260.340
 
 Signals are routed on M2 to M7 in the top and on M1 to M5 inside the tiles. The cell
 rails are on M1 and M2, and the power straps on M5 to M9 over the whole core, M8 and M9
-included. The LEF therefore obstructs every layer from M1 to M9 from the lower left
-corner of the die to (431.568, 260.340) um, which covers every shape of the block, and
-the NPU routes no signal over the block. The strips of about 2.2 um along the east and
-north edges hold no shapes and are left unobstructed by the abstract.
+included. The LEF therefore obstructs every layer from M1 to M9, and the
+threshold voltage implant layers, over the whole die, and the NPU routes no signal over
+the block. Each pin shape lies in an opening of the obstruction on its own layer, grown
+by that layer's spacing (0.024 um on M4 and M5, 1.0 um around the M9 supply straps), so
+that a wire on the pin keeps its spacing to the obstruction.
 
 8 Scan
 ======
@@ -346,8 +349,6 @@ with its reason.
 - The power figures of section 6.1 are standard-cell power from zero-delay gate-level
   simulation of bench runs on the final netlists (run R20), without glitch power. No
   silicon figure exists.
-- The LEF leaves strips of about 2.2 um along the east and north edges unobstructed
-  (section 7.4).
 - The committed LEF and Liberty views equal the built ones (sign-off's rebuilt check in
   run R20). The netlists, SPEF and GDS are not committed and come from the build and the
   hand-off folder, whose manifest gives their checksums.

@@ -53,6 +53,9 @@ R20    attn_tile    release sign-off (PASS)  +29.3     0        +5.5   0        
 R20    fascia_attn  metal ECO, routed        +39.4     0        +7.0   0         0    n/a      4b783a7
 R20    fascia_attn  sign-off (FAIL, slew)    +72.8     0        +6.8   0         0    3,444    3d7e1ba
 R20    fascia_attn  release sign-off (PASS)  +71.2     0        +6.8    0         0    3,444    e544234
+R21    fascia_attn  local reroute, trials    n/a       n/a      n/a    n/a       n/a  n/a      44d5a44
+R22    attn_tile    views, early arcs        n/a       n/a      n/a    n/a       n/a  n/a      8e00950
+R23    fascia_attn  normalizer gate check    n/a       n/a      n/a    n/a       n/a  n/a      4524743
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
 
 The records below give the cause and the decision of each run.
@@ -77,3 +80,6 @@ The records below give the cause and the decision of each run.
 - R18_top_signoff.rst: the top's second ECO pass and trim built again, the metal ECO stage for the last misses, and the sign-off run that passed.
 - R19_tile_rebuild_trial.rst: the tile built again from a clean checkout up to detailed routing, compared stage by stage with the signed-off tile.
 - R20_release.rst: the release run from a clean checkout (make signoff), in parts, with each step's time and result, the swap stage for the last slew and flat hold misses, and the released figures.
+- R21_incremental_eco.rst: trials of a local reroute in the second ECO pass and the post-route ECO on R20's databases, and the cause of the router's stop on kept wires (DRT-1231).
+- R22_tile_hold_views.rst: the 24 ps between the top's and flat timing's tile-to-top hold broken down, and tile views with early clock-to-output arcs that read within 0.4 ps of flat.
+- R23_mutant_96.rst: a bench check of the normalizer's clock gate from the specification, which catches the top's control mutant 96 outside sign-off.

@@ -16,15 +16,38 @@ Release 1.0 is commit 67c7092. Both levels pass the sign-off command in full wit
 the release run R20, which rebuilt both levels from RTL to GDS from a clean checkout
 with an empty build folder. The tile `attn_tile` passed all 28 checks that apply; its
 layout repeats run R11 byte for byte up to the final database. The top `fascia_attn`
-passed all 30; its layout comes from the committed flow: the clock tree with the LVT
-H-tree, two ECO passes on extracted wires, the clock trim, the metal ECO (make top-fix)
-and the threshold voltage swap stage (make top-vt) for the last slew and flat hold
-misses. The project's own checks (flat timing and flat clock of all eight tiles with the
-top, SLVT share, scan shift, four-state reset, power ratios, group latency, operand
-toggles) pass on the released databases. signoff/pending is empty. The RTL is frozen at commit 0eb08b6
+passed all 30. The project's own checks (flat timing and flat clock of all eight tiles
+with the top, SLVT share, scan shift, four-state reset, power ratios, group latency,
+operand toggles) pass on the released databases. The RTL is frozen at commit 0eb08b6
 (specification, section 12). The figures below are those of run R20 at commit e544234,
-unless a row names another run; the Fascia-ATTN Release 1.0 Notes (in doc/) list what 1.0 holds and
-what is open.
+unless a row names another run; the Fascia-ATTN Release 1.0 Notes (in doc/) list what
+1.0 holds and what is open.
+
+Release 1.0.1 is in preparation on main. It keeps the RTL, the outline and the limits,
+and changes the flow as follows. None of it has yet been through one uninterrupted make
+signoff, and the table below still gives release 1.0's figures.
+
+- The tile's Liberty views carry the early clock-to-output arrival of each output and the
+  early and late load of the clock pin, so that the top's timing reads the tile-to-top
+  hold paths within 0.1 to 0.4 ps of flat timing (run R22; R20's views were 13 to 25 ps
+  optimistic). The late views are kept beside them for setup and hand-off. The named
+  clock cell swap of release 1.0 (VT_CLOCK_CELLS) is gone, and no flow setting names a
+  generated instance.
+- One ECO pass with its full route. The post-route ECO (make top-post-eco, formerly the
+  metal ECO top-fix) balances the clock groups on the routed wires, which its route
+  keeps, in place of the second pass and its full route (53 min in R20).
+- The post-route ECO still routes every signal net again. Routing only the changed nets
+  and their neighbours stopped the router on kept wires (DRT-1231) in runs R18 and R21;
+  run R21 gives the cause.
+- Every stage of both levels is redone only when the content of its inputs changes
+  (flow/common/stage.py), with its thread count pinned, so that make signoff resumes
+  after an interruption. The top's synthesis and placement run beside the tile's back
+  end, and the scan, flat, SLVT and power checks beside the top's sign-off on the flow's
+  final netlists and extraction, which make final-equal compares with sign-off's.
+- The LEF views obstruct the whole die on every implant layer and every metal up to the
+  highest used, with an opening around each pin only.
+- A bench check of the normalizer's clock gate from the specification catches the top's
+  control mutant 96, which the sign-off's mutant check cannot see (run R23).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -76,25 +99,28 @@ Closed: the specification and its review tables (doc/, with the review of the ch
 plan, DR-21 to DR-28), the reference model with its tests and directed cases, the
 full-size RTL of both levels, the self-checking testbench with coverage and mutants (in
 CI), both levels from RTL to GDS with SIGNOFF PASS under --release from a clean checkout
-(run R20), the top's scan chains, clock tree, ECO passes, clock trim, metal ECO and
-threshold voltage swap stage, the LEF and Liberty views of both levels at SS, TT and FF
-(views/, equal to the rebuilt ones), the top's power grid, the skew definition (a
-balance figure read as sign-off reads clock skew, established on the tile at 48.45 ps
-against sign-off's 48.45 ps), the idle and half-rate power figures on the released
-databases with the checksums of their activity files, the hand-off folder (make
-handoff), the Fascia-ATTN Integration Notes, the Fascia-ATTN Release 1.0
-Notes, and the own checks for flat timing, flat clock, group latency,
-operand toggles, four-state reset, scan shift, SLVT share and the power ratios.
+(run R20, release 1.0), the top's scan chains, clock tree, ECO pass, clock trim,
+post-route ECO and threshold voltage swap stage, the LEF and Liberty views of both levels
+at SS, TT and FF (views/), the top's power grid, the skew definition (a balance figure
+read as sign-off reads clock skew, established on the tile at 48.45 ps against
+sign-off's 48.45 ps), the idle and half-rate power figures with the checksums of their
+activity files, the hand-off folder (make handoff), the Fascia-ATTN Integration Notes,
+the Fascia-ATTN Release 1.0 Notes, and the own checks for flat timing, flat clock, group
+latency, operand toggles, the normalizer gate, four-state reset, scan shift, SLVT share
+and the power ratios.
 
-Open (each with its reason in the Fascia-ATTN Release 1.0 Notes, section 3): the SRAMs are the
-platform's fakeram_256x128 models with typical timing views only; power leaves out
-glitches and no silicon figure exists; the top's control mutant 96 (first_acc stuck at
-0 in tile 0, power only) survives in run R20, where the mutant tool did not prove it
-equivalent as it did in run R16; the tile's clock tree stage did not repeat byte for byte
-in run R19; run R20 ran in parts, with the swap stage added between them, so one
-uninterrupted make signoff of the released commit has not been run; the lock check is
-not applicable outside the working repository; the LEF leaves 2.2 um strips at the east
-and north edges unobstructed; the flat hold margins are thin (+2.8 ps at FF).
+Open: release 1.0.1 has not been through one uninterrupted make signoff, and the views
+committed for it are those of the tile (from run R20's tile database) alone until the top
+is rebuilt with the changed flow; by the step times of run R20 the release run takes
+about 5 h 40 min with the flow above. The post-route ECO routes every signal net again
+(80 min in run R20), since a local route stopped the router on kept wires (run R21). The
+SRAMs are the platform's fakeram_256x128 models with typical timing views only; power
+leaves out glitches and no silicon figure exists. The sign-off's mutant check counts the
+top's control mutant 96 as a survivor unless its tool proves it equivalent, which it did
+in run R16 and not in R18 or R20; the bench check of the normalizer gate catches it
+outside sign-off (run R23). The tile's clock tree stage did not repeat byte for byte in
+run R19, and the cause is not known. The lock check is not applicable outside the
+working repository.
 
 ## Tools
 
@@ -119,11 +145,14 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make tile-gate top-gate` | open timing setup, illegal placement and floating supplies of the placed levels |
 | `make tile-build top-build` | each level from RTL to GDS, with its LEF and Liberty views at SS, TT and FF (build/flow/LEVEL/views); the netlist, SPEF and SDC are in the flow's results |
 | `make tile-signoff top-signoff` | the sign-off command on each level, in build/signoff/ |
-| `make top-eco top-eco2 top-trim top-fix top-vt` | the top's ECO passes, clock trim, metal ECO and threshold voltage swap stage, each from the database of the step before |
+| `make top-eco top-trim top-post-eco top-vt` | the top's ECO pass, clock trim, post-route ECO and threshold voltage swap stage, each from the database of the step before |
+| `make STAGE_MODE=status top-build` | which stages of a level would run, and why; every stage runs only when the content of its inputs changed |
+| `make gate-check gate-selftest` | the normalizer clock gate check of every bench run, and its self-test on a stuck enable |
+| `make final-equal` | the flow's final netlists and SPEF against sign-off's export, after both sign-offs |
 | `make clock-histogram ir-map` | clock arrivals by sink group, and the drop map of one rail, from the last flat-clock and sign-off runs |
 | `make handoff` | the hand-off folder build/handoff/fascia_attn with its manifest |
-| `make own-checks` | flat timing, flat clock, SLVT share, power ratios, latency, toggles, scan shift, four-state reset |
-| `make signoff` | the release run: the tile built, then its sign-off beside the top's build, the top's sign-off beside the scan checks, then flat timing, flat clock, SLVT share and power; both sign-offs with --release, which compares the figures with the committed runs/signoff.csv; each step's log and time in build/release/ |
+| `make own-checks` | flat timing, flat clock, SLVT share, power ratios, latency, toggles, normalizer gate, scan shift, four-state reset |
+| `make signoff` | the release run: the tile placed, then built beside the top's synthesis and placement, the tile's sign-off beside the top's back end, the top's sign-off beside the scan, flat, SLVT and power checks, then final-equal; both sign-offs with --release, which compares the figures with the committed runs/signoff.csv; each step's log and time in build/release/, and a rerun after an interruption redoes only what is out of date |
 
 Every result is written under `build/`.
 
