@@ -216,6 +216,23 @@ repair first sees them, so the top is built again from make top-cts. Its own han
 which views.tcl writes too, change as well. The placed tile's view also changes (its tables
 move by 2.0 to 7.6 ps at SS), which makes the top's synthesis run again under make.
 
+Late views beside them
+======================
+
+One Liberty file can hold one value an arc, so the early tables serve setup through the
+tile outputs as well. That is harmless inside this project, since flat timing checks
+setup on every tile-to-top path, but a view handed to the level above must not be
+optimistic for setup. views.tcl therefore also writes the model as write_timing_model
+gives it, with the late arrival, as NAME_CORNER_late.lib (library NAME_CORNER_late).
+The top's flow and sign-off read the early views. OpenSTA reads the pair as one corner's
+min and max libraries (read_liberty -min and -max): on a test netlist with one tile
+output, the late view alone gave 390.3 ps for the early and 394.1 ps for the late
+arrival, the early view alone 353.9 and 357.1 ps, and the pair 353.9 and 394.1 ps. The
+top's hand-off views are written the same way, and the integration notes list both files.
+The views of the tile that the flow now writes from R20's final database equal those of
+this run byte for byte, and the late ones equal R20's committed views but for the library
+name.
+
 Hold into the tiles
 ===================
 
