@@ -116,16 +116,24 @@ TILE_SIGNED     = $(addprefix $(TILE_RESULTS)/,1_2_yosys.v 6_final.odb 6_final.g
 TOP_SIGNED      = $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 6_final.odb 6_final.gds) \
   $(addprefix $(TOP_VIEWS)/,fascia_attn.lef fascia_attn_SS.lib fascia_attn_TT.lib fascia_attn_FF.lib)
 
-# SIGNOFF_MODE=--record writes the figures of a run whose flow changed
-# them (runs/signoff.csv, to be committed before the release run). The
-# mode is part of the stage's command, so a release run after it signs
-# off again with --release.
-SIGNOFF_MODE ?= --release
+# RELEASE_SIGNOFF=--record writes the figures of a run whose flow
+# changed them (runs/signoff.csv, to be committed before the release
+# run). The mode is part of the stage's command, so a release run after
+# it signs off again with --release.
+RELEASE_SIGNOFF ?= --release
+
+# The constraints read SIGNOFF_MODE from the environment and then hold
+# scan_en at 0, which sign-off wants and the flow must not have: a
+# make variable of that name reaches every flow stage and took the shift
+# paths out of the tile's repair and its scan_en port buffer.
+ifneq ($(origin SIGNOFF_MODE),undefined)
+$(error SIGNOFF_MODE is set ($(origin SIGNOFF_MODE)): the constraints would hold scan_en at 0 in every flow stage)
+endif
 
 # $(call release_signoff,LEVEL,JOBS,LAYOUT FILES)
 release_signoff = $(call stage,$(RELEASE_STAMPS)/signoff_$(1).json,$(SIGNOFF_SOURCES) $(3),\
   build/signoff/$(1).full/report.json,'tools=$(SIGNOFF_TOOL)',\
-  signoff run signoff/$(1).toml -j $(2) $(SIGNOFF_MODE) --out build/signoff/$(1).full '&&' \
+  signoff run signoff/$(1).toml -j $(2) $(RELEASE_SIGNOFF) --out build/signoff/$(1).full '&&' \
   grep -q '"verdict": "PASS"' build/signoff/$(1).full/report.json)
 
 .PHONY: final-equal final-equal-tile final-equal-top release-tile-signoff release-top-signoff release-latency release-toggles release-gates release-scan-shift-tile \
