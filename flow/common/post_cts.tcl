@@ -15,8 +15,10 @@ estimate_parasitics -placement
 # repair
 repair_timing_helper
 
+# No optimize_mirroring here: on the tile it mirrored 14,127 cells in one
+# run and 14,128 in another from the same database (u_normalizer/_07402_,
+# MX or R180; runs R19 and R24), so the stage did not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

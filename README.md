@@ -152,7 +152,7 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make clock-histogram ir-map` | clock arrivals by sink group, and the drop map of one rail, from the last flat-clock and sign-off runs |
 | `make handoff` | the hand-off folder build/handoff/fascia_attn with its manifest |
 | `make own-checks` | flat timing, flat clock, SLVT share, power ratios, latency, toggles, normalizer gate, scan shift, four-state reset |
-| `make signoff` | the release run: the tile placed, then built beside the top's synthesis and placement, the tile's sign-off beside the top's back end, the top's sign-off beside the scan, flat, SLVT and power checks, then final-equal; both sign-offs with --release, which compares the figures with the committed runs/signoff.csv; each step's log and time in build/release/, and a rerun after an interruption redoes only what is out of date |
+| `make signoff` | the release run: the tile placed, then built beside the top's synthesis and placement, the tile's sign-off beside the top's back end, the top's sign-off beside the scan, flat, SLVT and power checks, then final-equal; both sign-offs with --release, which compares the figures with the committed runs/signoff.csv (RELEASE_SIGNOFF=--record writes the figures instead, after a flow change that moves them); each step's log and time in build/release/, and a rerun after an interruption redoes only what is out of date. make stops when a variable SIGNOFF_MODE is set, since the constraints read it and would hold scan_en at 0 in the flow |
 
 Every result is written under `build/`.
 
