@@ -124,8 +124,8 @@ RELEASE_SIGNOFF ?= --release
 
 # The constraints read SIGNOFF_MODE from the environment and then hold
 # scan_en at 0, which sign-off wants and the flow must not have: a
-# make variable of that name reaches every flow stage and took the shift
-# paths out of the tile's repair and its scan_en port buffer.
+# make variable of that name reaches every flow stage, and in run R24 it
+# cost the tile its scan_en port buffer and a routable layout.
 ifneq ($(origin SIGNOFF_MODE),undefined)
 $(error SIGNOFF_MODE is set ($(origin SIGNOFF_MODE)): the constraints would hold scan_en at 0 in every flow stage)
 endif

@@ -56,6 +56,9 @@ R20    fascia_attn  release sign-off (PASS)  +71.2     0        +6.8    0       
 R21    fascia_attn  local reroute, trials    n/a       n/a      n/a    n/a       n/a  n/a      44d5a44
 R22    attn_tile    views, early arcs        n/a       n/a      n/a    n/a       n/a  n/a      8e00950
 R23    fascia_attn  normalizer gate check    n/a       n/a      n/a    n/a       n/a  n/a      4524743
+R24    attn_tile    global route, scan_en 0  -13.2     -13.2    n/a    88        n/a  n/a      884c94b
+R24    fascia_attn  ECO pass 1, 16 passes    n/a       n/a      n/a    n/a       196  n/a      03e2c6e
+R24    attn_tile    sign-off (PASS)          +29.6     0        +4.6   0         0    5,902    ba4cadc
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
 
 The records below give the cause and the decision of each run.
@@ -83,3 +86,4 @@ The records below give the cause and the decision of each run.
 - R21_incremental_eco.rst: trials of a local reroute in the second ECO pass and the post-route ECO on R20's databases, and the cause of the router's stop on kept wires (DRT-1231).
 - R22_tile_hold_views.rst: the 24 ps between the top's and flat timing's tile-to-top hold broken down, and tile views with early clock-to-output arcs that read within 0.4 ps of flat.
 - R23_mutant_96.rst: a bench check of the normalizer's clock gate from the specification, which catches the top's control mutant 96 outside sign-off.
+- R24_validation.rst: first builds of the 1.0.1 flow on a new machine: a make variable that held scan_en at 0 in the flow, the tile's tree stage made to repeat without optimize_mirroring and the tile signed off, and the top's first ECO route that did not converge on the whole-die tile LEF.

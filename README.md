@@ -48,6 +48,13 @@ signoff, and the table below still gives release 1.0's figures.
   highest used, with an opening around each pin only.
 - A bench check of the normalizer's clock gate from the specification catches the top's
   control mutant 96, which the sign-off's mutant check cannot see (run R23).
+- The tile's tree stage no longer mirrors cells after its repair (optimize_mirroring):
+  from one placed database it gave one of two layouts (runs R19 and R24), and without
+  the call four runs gave equal databases. The tile views in views/attn_tile are those of
+  run R24's tile, built and signed off so.
+- make stops when a variable SIGNOFF_MODE is set, on the command line or in the
+  environment: the constraints read it and would hold scan_en at 0 in every flow stage,
+  which broke the first attempt of run R24.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -109,18 +116,22 @@ the Fascia-ATTN Release 1.0 Notes, and the own checks for flat timing, flat cloc
 latency, operand toggles, the normalizer gate, four-state reset, scan shift, SLVT share
 and the power ratios.
 
-Open: release 1.0.1 has not been through one uninterrupted make signoff, and the views
-committed for it are those of the tile (from run R20's tile database) alone until the top
-is rebuilt with the changed flow; by the step times of run R20 the release run takes
-about 5 h 40 min with the flow above. The post-route ECO routes every signal net again
-(80 min in run R20), since a local route stopped the router on kept wires (run R21). The
-SRAMs are the platform's fakeram_256x128 models with typical timing views only; power
-leaves out glitches and no silicon figure exists. The sign-off's mutant check counts the
-top's control mutant 96 as a survivor unless its tool proves it equivalent, which it did
-in run R16 and not in R18 or R20; the bench check of the normalizer gate catches it
-outside sign-off (run R23). The tile's clock tree stage did not repeat byte for byte in
-run R19, and the cause is not known. The lock check is not applicable outside the
-working repository.
+Open: release 1.0.1 has not been built in full. In run R24 the tile was built and signed
+off with the flow above, and its views and figures are committed, but the top was not:
+its first ECO pass's route, on the tile LEF with whole-die obstructions, still had 196
+violations after 16 passes, all in the spine where the tiles' pins face each other,
+where release 1.0's LEF had routed clean in 57 minutes (run R20). The LEF is the suspected
+cause, not a shown one. The top's views in views/fascia_attn and its figures in
+runs/signoff.csv are still release 1.0's, so make signoff from this commit cannot yet pass
+the top's rebuilt check. The post-route ECO routes every signal net again (80 min in run
+R20), since a local route stopped the router on kept wires (run R21). The SRAMs are the
+platform's fakeram_256x128 models with typical timing views only; power leaves out
+glitches and no silicon figure exists. The sign-off's mutant check counts the top's
+control mutant 96 as a survivor unless its tool proves it equivalent, which it did in run
+R16 and not in R18 or R20; the bench check of the normalizer gate catches it outside
+sign-off (run R23). The placement stages of both levels still call optimize_mirroring;
+they repeated in every run compared (run R24). The lock check is not applicable outside
+the working repository.
 
 ## Tools
 
