@@ -100,12 +100,20 @@ the tile rows where the tiles' pins face each other; 187 of them involve pair_da
 and 58 a tile instance's obstruction. The route was stopped at 05:39, since the top was
 being built on views that the rebuilt tile no longer matched.
 
+By kind, the 196 split into 58 M5 metal spacing violations between a top wire and a
+tile's obstruction, every one on a tile's pin edge (y 122.34 um for the lower row, 139.86
+um for the upper), and 138 among the top's own nets on M6, M7 and V6 (63 shorts, 30
+end-of-line keep-out, 32 cut spacing, 13 other). One of the first: pair_data[578] on M5
+into a pin of u_tile2, with a violation 0.024 um wide on each side of the wire, where
+the obstruction's opening round the pin leaves one spacing of 0.024 um.
+
 The tile LEF of release 1.0.1 obstructs M1 to M5 over the whole tile with an opening
-round each pin only, where release 1.0's left strips of about 2.2 um free along the
-east and north edges, the pin edge among them. The top's router now reaches each pin
-only through its opening, from M5 above the tile's edge or by a V5 cut from M6. That
-this causes the slow convergence is a suspicion: no route with the old LEF and the new
-views was run on this machine.
+round each pin, grown by the layer's spacing. Release 1.0's LEF (commit 67c7092) had one
+rectangle a layer, 0.025 to 80.028 um by 0.517 to 120.42 um, which overlapped the pins
+themselves, and the top routed into them clean. That the narrow openings cause the M5
+violations is read from their places; that they also cause the top's own violations in
+the spine, by crowding the pin approaches, is a suspicion. No route with the old LEF and
+the new views was run on this machine.
 
 3 Tile again without optimize_mirroring
 =======================================

@@ -120,8 +120,10 @@ Open: release 1.0.1 has not been built in full. In run R24 the tile was built an
 off with the flow above, and its views and figures are committed, but the top was not:
 its first ECO pass's route, on the tile LEF with whole-die obstructions, still had 196
 violations after 16 passes, all in the spine where the tiles' pins face each other,
-where release 1.0's LEF had routed clean in 57 minutes (run R20). The LEF is the suspected
-cause, not a shown one. The top's views in views/fascia_attn and its figures in
+where release 1.0's LEF had routed clean in 57 minutes (run R20). Of the 196, 58 are M5
+spacing violations against the tile's obstruction beside a pin, whose opening leaves one
+spacing of 0.024 um; that the openings also crowd the spine's M6 and M7 is suspected,
+not shown (run R24). The top's views in views/fascia_attn and its figures in
 runs/signoff.csv are still release 1.0's, so make signoff from this commit cannot yet pass
 the top's rebuilt check. The post-route ECO routes every signal net again (80 min in run
 R20), since a local route stopped the router on kept wires (run R21). The SRAMs are the
