@@ -165,8 +165,9 @@ DRC, router violations     0, 0            0, 0            0, 0
 The tile's hold margin at FF is 0.9 ps thinner than release 1.0's. The top's rows of
 runs/signoff.csv and views/fascia_attn are still those of run R20.
 
-The room beside the tile's pins was read from the rebuilt tile's routed DEF (section 3;
-a script in the build folder, not committed): within 0.34 um of the pin edge, 5 of the
+The room beside the tile's pins was read from the rebuilt tile's routed DEF (section 3)
+by scripts/analysis/pin_room.py, which stops on a file without a die area or pins: within
+0.34 um of the pin edge, 5 of the
 418 signal pins have another net's M5 wire on the next track (0.048 um from the pin's
 centre line) and 54 two tracks away; within 1 um, 7 have one over the pin's own line and
 48 on the next track. An opening of one free track each side of a pin would therefore
