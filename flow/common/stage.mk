@@ -15,8 +15,10 @@ STAGE_MK    := 1
 STAGE_MODE  ?= run
 STAGE_TOOLS  = $(shell openroad -version 2>/dev/null) / $(shell yosys -V 2>/dev/null)
 
-# Command-line variables that no stage or check reads
-STAGE_FREE   = STAGE_MODE JOBS SIGNOFF_ARGS RELEASE_SIGNOFF RELEASE_DRY
+# Command-line variables that no stage or check reads, and
+# TOP_FIX_ROUTE, which only changes the post-route ECO's command lines,
+# which that stage's stamp holds
+STAGE_FREE   = STAGE_MODE JOBS SIGNOFF_ARGS RELEASE_SIGNOFF RELEASE_DRY TOP_FIX_ROUTE
 
 # $(call stage,STAMP,INPUTS,OUTPUTS,SETTINGS,COMMAND)
 stage = STAGE_FREE='$(STAGE_FREE)' python3 -B flow/common/stage.py $(STAGE_MODE) --stamp $(1) --in $(2) --out $(3) \

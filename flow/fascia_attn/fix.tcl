@@ -23,7 +23,10 @@
 # trim changed only threshold voltages, not wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(FIX_INPUT) 5_1_grt.sdc
+# With FIX_SPLICED set, the session only checks and reports the design
+# whose changed nets the local route has routed (below).
+set fix_spliced [expr {[info exists ::env(FIX_SPLICED)] && $::env(FIX_SPLICED) ne ""}]
+load_design [expr {$fix_spliced ? $::env(FIX_SPLICED) : $::env(FIX_INPUT)}] 5_1_grt.sdc
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -95,6 +98,26 @@ proc fix_report {label} {
     }
     utl::report "  stream [expr {$ports eq $::stream_in ? "in " : "out"}] $side: $worst"
   }
+}
+# The routed design: written as FIX_OUTPUT, then extracted for the
+# figures only
+proc fix_finish {} {
+  if {![design_is_routed]} {
+    utl::error FLW 966 "The design has unrouted nets after the fix route."
+  }
+  orfs_write_db $::env(RESULTS_DIR)/$::env(FIX_OUTPUT)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/fix_after.spef
+  read_spef $::env(OBJECTS_DIR)/fix_after.spef
+  fix_report "fix routed"
+  report_check_types -max_slew -violators
+}
+
+if {$fix_spliced} {
+  utl::report "fix: design from the local route, $::env(FIX_SPLICED)"
+  fix_finish
+  exit
 }
 fix_report "fix before"
 
@@ -376,9 +399,16 @@ global_route -end_incremental
 # that holds the contact but no access point, the router stops with
 # DRT-1231: run R18 with only the changed nets unrouted, and run R21
 # with their neighbours unrouted too (SI of
-# u_spine/g_pair[0].u_stage/mid_data[70]). FIX_REROUTE = signal routes
-# every signal net again on its guides and keeps the clock nets' wires,
-# so that the clock arrivals stay as balanced.
+# u_spine/g_pair[0].u_stage/mid_data[70]). Two ways round it:
+#  - FIX_REROUTE = signal routes every signal net again on its guides
+#    and keeps the clock nets' wires, so that the clock arrivals stay as
+#    balanced;
+#  - FIX_REROUTE = local writes the edited design with its guides and
+#    the list of nets to route (FIX_EDITED, with .guide and .changed)
+#    and stops. local_cut.py, local_route.tcl and local_splice.py then
+#    route those nets in a scratch design that holds every other wire
+#    as fixed shapes, and a second session of this script with
+#    FIX_SPLICED checks and reports the result (run R28).
 if {$::env(FIX_REROUTE) eq "signal"} {
   set cleared 0
   foreach net [$block getNets] {
@@ -388,8 +418,26 @@ if {$::env(FIX_REROUTE) eq "signal"} {
     }
   }
   utl::report "fix: wires of $cleared more signal nets removed"
+} elseif {$::env(FIX_REROUTE) eq "local"} {
+  set edited $::env(RESULTS_DIR)/$::env(FIX_EDITED)
+  set stem [file rootname $edited]
+  orfs_write_db $edited
+  write_guides $stem.guide
+  set stream [open $stem.changed w]
+  set listed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    puts $stream [$net getName]
+    incr listed
+  }
+  close $stream
+  utl::report "fix: edited design written, $listed nets to route listed in $stem.changed"
+  exit
 } elseif {$::env(FIX_REROUTE) ne "changed"} {
-  utl::error FLW 967 "FIX_REROUTE is '$::env(FIX_REROUTE)', not changed or signal."
+  utl::error FLW 967 "FIX_REROUTE is '$::env(FIX_REROUTE)', not changed, signal or local."
 }
 if {[info exists ::env(FIX_DRY)] && $::env(FIX_DRY)} {
   utl::report "fix: dry run, no detailed route"
@@ -398,15 +446,4 @@ if {[info exists ::env(FIX_DRY)] && $::env(FIX_DRY)} {
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
   -or_seed $::env(OR_SEED) -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-if {![design_is_routed]} {
-  utl::error FLW 966 "The design has unrouted nets after the fix route."
-}
-orfs_write_db $::env(RESULTS_DIR)/$::env(FIX_OUTPUT)
-
-# Extraction after the database is written, for the figures only
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/fix_after.spef
-read_spef $::env(OBJECTS_DIR)/fix_after.spef
-fix_report "fix routed"
-report_check_types -max_slew -violators
+fix_finish

@@ -185,12 +185,47 @@ top-trim: top-eco
 # changed nets routed again. Input port nets whose loads lie farther
 # than FIX_PORT_REACH um from the pin are routed at double spacing (the
 # scan inputs, 31 to 35 um, run R25).
+#
+# TOP_FIX_ROUTE chooses the route. 'signal' (the default) routes every
+# signal net again and keeps the clock wires. 'local' routes only the
+# changed nets and the kept signal nets with M1 or M2 metal over a new,
+# resized or moved cell, in a scratch design of the region within
+# LOCAL_HALO um of their guides that holds every other wire as fixed
+# shapes (local_cut.py, local_route.tcl at 8 threads, local_splice.py),
+# and keeps every other wire (run R28).
+TOP_FIX_ROUTE ?= signal
+TOP_LOCAL_DIR  = $(TOP_OBJECTS)/local_route
+LOCAL_HALO     = 10
+LOCAL_BLOAT    = 0.054
+top_fix_settings = FIX_INPUT=5_2_trim.odb FIX_WIRES=5_2_eco1.odb
+
+ifeq ($(TOP_FIX_ROUTE),signal)
+top_fix_scripts =
+top_fix_command = $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_fix \
+  $(top_fix_settings) FIX_OUTPUT=5_2_fix.odb FIX_PORT_REACH=20)
+else ifeq ($(TOP_FIX_ROUTE),local)
+top_fix_scripts = $(addprefix flow/fascia_attn/,local_cut.py local_route.tcl local_splice.py)
+top_fix_command = \
+  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_fix \
+    $(top_fix_settings) FIX_PORT_REACH=20 FIX_REROUTE=local FIX_EDITED=5_2_fix_edited.odb) '&&' \
+  rm -rf $(TOP_LOCAL_DIR) '&&' mkdir -p $(TOP_LOCAL_DIR) '&&' \
+  openroad -exit -no_init -python flow/fascia_attn/local_cut.py $(call top_result,5_2_fix_edited.odb 5_2_trim.odb \
+    5_2_fix_edited.changed 5_2_fix_edited.guide) $(LOCAL_HALO) $(LOCAL_BLOAT) $(TOP_LOCAL_DIR) '&&' \
+  $(call top_built_orfs,8,run RUN_SCRIPT=flow/fascia_attn/local_route.tcl RUN_LOG_NAME_STEM=5_2_fix_route \
+    LOCAL_DIR=$(TOP_LOCAL_DIR)) '&&' \
+  openroad -exit -no_init -python flow/fascia_attn/local_splice.py $(call top_result,5_2_fix_edited.odb) \
+    $(TOP_LOCAL_DIR) $(call top_result,5_2_trim.odb) $(LOCAL_HALO) $(call top_result,5_2_fix_spliced.odb) '&&' \
+  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_fix_finish \
+    $(top_fix_settings) FIX_PORT_REACH=20 FIX_SPLICED=5_2_fix_spliced.odb FIX_OUTPUT=5_2_fix.odb)
+else
+$(error TOP_FIX_ROUTE is '$(TOP_FIX_ROUTE)', not signal or local)
+endif
+
 top-post-eco: top-trim
 	$(call top_stage,post_eco,$(call top_result,5_2_trim.odb 5_2_eco1.odb 5_1_grt.sdc) $(TOP_OBJECTS)/eco_after.spef \
-	  $(TOP_BUILT_FILES) flow/fascia_attn/fix.tcl flow/fascia_attn/clock_groups.tcl,\
+	  $(TOP_BUILT_FILES) flow/fascia_attn/fix.tcl flow/fascia_attn/clock_groups.tcl $(top_fix_scripts),\
 	  $(call top_result,5_2_fix.odb) $(TOP_OBJECTS)/fix_after.spef,\
-	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_fix \
-	    FIX_INPUT=5_2_trim.odb FIX_WIRES=5_2_eco1.odb FIX_OUTPUT=5_2_fix.odb FIX_PORT_REACH=20))
+	  $(top_fix_command))
 
 # Faster flavour for the drivers of nets still near the slew limit on
 # the post-route ECO's route (flow/fascia_attn/vt_swap.tcl)
