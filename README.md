@@ -40,9 +40,14 @@ still gives release 1.0's figures.
 - One ECO pass with its full route. The post-route ECO (make top-post-eco, formerly the
   metal ECO top-fix) balances the clock groups on the routed wires, which its route
   keeps, in place of the second pass and its full route (53 min in R20).
-- The post-route ECO still routes every signal net again. Routing only the changed nets
-  and their neighbours stopped the router on kept wires (DRT-1231) in runs R18 and R21;
-  run R21 gives the cause.
+- The post-route ECO still routes every signal net again by default. Routing only the
+  changed nets and their neighbours stopped the router on kept wires (DRT-1231) in runs
+  R18 and R21; run R21 gives the cause. make top-post-eco TOP_FIX_ROUTE=local routes
+  only the changed nets and the kept nets that crowd them, in a scratch design that
+  holds every other wire as fixed shapes, and splices the result back with a check that
+  every other wire is unchanged (run R28: clean in 7 passes, the stage in 1,226 s
+  against 2,639 s, but setup 5.5 ps lower and one net at 316.9 ps of slew after the
+  flavour swap, limit 320). It has not been signed off and is not the default.
 - Every stage of both levels is redone only when the content of its inputs changes
   (flow/common/stage.py), with its thread count pinned, so that make signoff resumes
   after an interruption. The top's synthesis and placement run beside the tile's back
@@ -171,7 +176,7 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make tile-gate top-gate` | open timing setup, illegal placement and floating supplies of the placed levels |
 | `make tile-build top-build` | each level from RTL to GDS, with its LEF and Liberty views at SS, TT and FF (build/flow/LEVEL/views); the netlist, SPEF and SDC are in the flow's results |
 | `make tile-signoff top-signoff` | the sign-off command on each level, in build/signoff/ |
-| `make top-eco top-trim top-post-eco top-vt` | the top's ECO pass, clock trim, post-route ECO and threshold voltage swap stage, each from the database of the step before |
+| `make top-eco top-trim top-post-eco top-vt` | the top's ECO pass, clock trim, post-route ECO and threshold voltage swap stage, each from the database of the step before; TOP_FIX_ROUTE=local routes only the post-route ECO's changed nets (run R28, not signed off), the default `signal` every signal net |
 | `make STAGE_MODE=status top-build` | which stages of a level would run, and why; every stage runs only when the content of its inputs changed |
 | `make gate-check gate-selftest` | the normalizer clock gate check of every bench run, and its self-test on a stuck enable |
 | `make final-equal` | the flow's final netlists and SPEF against sign-off's export, after both sign-offs |
