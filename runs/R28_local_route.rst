@@ -105,12 +105,43 @@ BUFx2 in LVT, then reads 340.8 ps at its two far flops; the flavour swap stage (
 top-vt) swaps its driver to SLVT, after which it reads 317.7 ps in build 2 and 316.9 ps
 in build 3 (limit 320; the swap's own target is 310, which one swap does not reach).
 
-4 Not done
+4 Sign-off checks on build 3
+============================
+
+Build 3 went on through the flavour swap, fill, the final stage and the views (403 s),
+and the sign-off command ran on it with --only and every layout and timing check but
+drc (signoff run signoff/fascia_attn.toml -j 4 --only structure, equiv, placement,
+macros, grid, routing, antenna, power, ir, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, rebuilt, levels, goals, size; 362 s). A run
+with --only is no sign-off. Every one of those checks passed but three, which fail for
+the way the run was made: rebuilt (the committed views are R25's, and this build's
+differ, for example apb_penable's pin capacitance at SS 1.3116 against 1.2976 fF),
+levels (no tile sign-off in this checkout) and goals (the bench, which measures the row
+time, did not run). The figures against R25's second build's sign-off are listed in the
+following table.
+
+=========================  =====================  ==================
+Figure                     R25, full reroute      R28, build 3
+=========================  =====================  ==================
+setup, SS                  +51.1 ps               +46.1 ps
+hold, worst (shift, FF)    +1.9 ps                +6.8 ps
+hold, func FF              +6.8 ps                +6.8 ps
+slew, worst at SS          290.4 ps               316.9 ps (net4982)
+port skew                  33.2 ps                29.9 ps
+clock slew                 38.1 ps                37.9 ps
+wire                       415,016 um             416,187 um
+=========================  =====================  ==================
+
+The hold figure is better since the local route keeps the wires on which the clock trim
+and the ECO pass balanced the shift paths; the slew figure is the detour of net4982.
+This run's power and IR figures come without the bench's activity and are not compared.
+
+5 Not done
 ==========
 
-- No sign-off run was made on a local-route build, so the flow's default stays the full
-  reroute. The setup loss of 5.5 ps on the stream input and the slew at net4982 after
-  the swap (316.9 ps in build 3) are thin against the limits; flat timing was not run.
+- No full sign-off run (drc and the function checks left out) and no flat timing were
+  made on a local-route build, so the flow's default stays the full reroute. The setup
+  loss of 5 ps and the slew at net4982 (316.9 ps against 320) are thin.
 - The router's first two passes take 934 of the 1,111 s, since their workers span the
   whole scratch region, 40% of the die.
 - The rule frees whole nets, so a net with one M2 jog over a new cell is routed again
