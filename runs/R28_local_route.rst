@@ -64,6 +64,11 @@ Build  Nets freed beside the changed (1,729)       Routed   Region      Route
        clock root wires                                                 0 in 7 passes, 1,111 s
 =====  ==========================================  =======  ==========  ==================================
 
+Before these builds, the first rule alone ran once with the scripts of run R26 on the
+edits of R25's first build, which had no port nets at double spacing (1,693 changed nets
+and 547 freed): 1,430 / 165 / 124 / 6 / 0 violations in 5 passes, 1,377 s at 4 threads,
+setup +5.9 ps and hold +7.4 ps by the same report.
+
 In build 1, every violation left after ten passes lay between one of the port nets at
 double spacing (scan_in[5], [6], [16], [17], [20] to [23], [31]) and a held wire, among
 them the scan output ports beside them at the south edge: a held wire cannot move to
