@@ -145,22 +145,22 @@ that the neighbours arrive at these figures. A neighbour clocked d later costs d
 setup on the input stream and d of hold in the vector unit, and one clocked d earlier
 costs d of hold on the input stream and d of setup in the vector unit.
 
-The clock insertion of the final database (run R20 of the Fascia-ATTN Runs, the release
-run) is given in the following table. Every figure is a late arrival after the clk_core pin with the 5%
-OCV derate, taken by the flat clock check, and the port register figures cover all 294
-stream port registers.
+The clock insertion of the final database (run R27 of the Fascia-ATTN Runs, the release
+run of release 1.0.1) is given in the following table. Every figure is a late arrival
+after the clk_core pin with the 5% OCV derate, read from the flat clock check's tree
+files, and the port register figures cover all 294 stream port registers.
 
 ======  =================  ============================  ============================
 Corner  Largest insertion  Port registers, minimum       Port registers, maximum
 ======  =================  ============================  ============================
-SS      592.0 ps           561.0 ps                      575.7 ps
-TT      446.6 ps           421.8 ps                      441.4 ps
-FF      378.5 ps           339.9 ps                      364.1 ps
+SS      589.7 ps           559.6 ps                      589.7 ps
+TT      440.2 ps           424.1 ps                      439.6 ps
+FF      373.4 ps           338.7 ps                      358.3 ps
 ======  =================  ============================  ============================
 
 The block's stream timing was checked with the neighbour at 595 ps at SS and at the
 largest insertion at TT and FF, and it passes at every corner (worst stream output hold
-+49.5 ps at FF, worst stream input setup +39.4 ps at SS).
++59.7 ps at FF, worst stream input setup +9.5 ps at SS).
 
 6 Power and IR drop
 ===================
@@ -175,19 +175,19 @@ standard-cell power on the final netlist with extracted parasitics, at SS, 0.63 
 ===============================  =============================  ========================  =====================
 Figure                           Activity                       Target                    Final netlist
 ===============================  =============================  ========================  =====================
-full load                        fascia_attn_tb +test=workload  reference                 113.7 mW
+full load                        fascia_attn_tb +test=workload  reference                 113.4 mW
 idle, clock running and no rows  fascia_attn_tb +test=idle      at most 15% of full load  3.05% of full load
-rows at half the sustained rate  fascia_attn_tb +test=halfrate  at most 60% of full load  51.02% of full load
+rows at half the sustained rate  fascia_attn_tb +test=halfrate  at most 60% of full load  51.01% of full load
 ===============================  =============================  ========================  =====================
 
-The figures are those of run R20, the release run. The SRAMs are left out of these
-figures and draw 20.4 mW more in each run, by their Liberty view. At full load the tiles
-take 93.0% of the standard-cell power, and clock, sequential and combinational cells
-take 21.4%, 25.0% and 51.6%, with 2.1% of leakage. At half rate the tiles take 92.1%.
-At idle, leakage is 68.5% and the clock 26.3% of the 3.47 mW. The measurement windows
-are 3.34 us (idle), 19.36 us (half rate) and 24.23 us (workload), and every one of the
-1,413,547 pins of the netlists has a toggle count in each; the STA annotated 99.84% of
-the cell pins of the analysis. Each activity file is the
+The figures are those of run R27, the release run of release 1.0.1. The SRAMs are left
+out of these figures and draw 20.4 mW more in each run, by their Liberty view. At full
+load the tiles take 93.2% of the standard-cell power, and clock, sequential and
+combinational cells take 21.5%, 25.0% and 51.5%, with 2.1% of leakage. At half rate
+the tiles take 92.3%. At idle, leakage is 68.6% and the clock 26.3% of the 3.45 mW.
+The measurement windows are 3.34 us (idle), 19.36 us (half rate) and 24.23 us
+(workload), and the activity of 1,411,342 pins is annotated in each; the STA annotated
+99.84% of the cell pins of the analysis. Each activity file is the
 toggle count of every net of the final netlists over the run's measurement window, in
 a gate-level simulation of the bench run with seed 1, and is rebuilt byte for byte by
 make power-ratios, with its checksum committed beside the hand-off scripts.
@@ -343,17 +343,17 @@ on bits 4t and 4t+1.
 9 Open items
 ============
 
-Both levels pass the sign-off command in full with --release in run R20 of the
-Fascia-ATTN Runs, the release run, and no sign-off item is open. The following items
-remain open for the hand-off; the Fascia-ATTN Release 1.0 Notes, section 3, give each
-with its reason.
+Both levels pass the sign-off command in full with --release in run R27 of the
+Fascia-ATTN Runs, the release run of release 1.0.1, and no sign-off item is open. The
+following items remain open for the hand-off; the Fascia-ATTN Release Notes, section 4,
+give each with its reason.
 
 - The SRAMs are the platform's fakeram_256x128 models with typical timing views only,
   so every path that touches them is an estimate, and their power (20.4 mW in each
   bench run) is what their Liberty view states. The NPU's own SRAMs replace them.
 - The power figures of section 6.1 are standard-cell power from zero-delay gate-level
-  simulation of bench runs on the final netlists (run R20), without glitch power. No
+  simulation of bench runs on the final netlists (run R27), without glitch power. No
   silicon figure exists.
-- The committed LEF and Liberty views equal the built ones (sign-off's rebuilt check in
-  run R20). The netlists, SPEF and GDS are not committed and come from the build and the
-  hand-off folder, whose manifest gives their checksums.
+- The committed LEF and Liberty views equal the built ones byte for byte (run R27), and
+  sign-off's rebuilt check passed on them. The netlists, SPEF and GDS are not committed
+  and come from the build and the hand-off folder, whose manifest gives their checksums.

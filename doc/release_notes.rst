@@ -1,15 +1,147 @@
-================================
-Fascia-ATTN Release 1.0 Notes
-================================
+===========================
+Fascia-ATTN Release Notes
+===========================
 
-1 Contents
+1 Release 1.0.1
+===============
+
+Release 1.0.1 of Fascia-ATTN is commit db41ba9 on main: the hardened block
+fascia_attn, the epipolar attention engine of the depth NPU, on ASAP7 at 900 MHz, with
+the same RTL (frozen at commit 0eb08b6), outline, limits and contents as release 1.0
+(section 7.1). Its release run is run R27 of the Fascia-ATTN Runs: one make signoff from
+a clean checkout of that commit with an empty build folder, in 3 h 2 min on 15 cores,
+then make handoff. Every database of both levels that the run built equals byte for
+byte the one that views/ and runs/signoff.csv of that commit come from (runs R24 and
+R25); the GDS and SPEF differ in their date fields only. The checksums of the power
+run's activity files for the release's netlists (scripts/handoff/activity.sha256),
+which make handoff needs, were written by make handoff-activity-record after the run
+and are committed in bb387b1, which changes no build input.
+
+2 Changes from release 1.0
+==========================
+
+The flow changed as follows; the design, its function and its limits did not.
+
+- Tile-to-top hold: the tile's Liberty views carry the early clock-to-output arrival of
+  each output and the early and late load of the clock pin, so that the top's own timing
+  reads the tile-to-top hold paths within 0.2 to 0.4 ps of flat timing, the views on the
+  pessimistic side (runs R22 and R25); release 1.0's views read them up to 24 ps
+  optimistic, which its flow mended by naming one generated clock cell. No flow setting
+  names a generated instance now.
+- One ECO pass with its full route. The post-route ECO (make top-post-eco) balances the
+  clock groups again on the routed wires in place of the second ECO pass.
+- Every stage of both levels is redone only when the content of its inputs changes, with
+  its thread count pinned; the top's synthesis and placement run beside the tile's back
+  end, and the scan, flat, SLVT and power checks beside the top's sign-off. make signoff
+  resumes after an interruption.
+- The LEF views obstruct the whole die on every layer that the block uses, with
+  openings around the pins only; on the pin layers the obstruction carries the layer's
+  minimum width as its design-rule width (Fascia-ATTN Integration Notes, section 7.4).
+- The post-route ECO routes the scan input port nets, whose loads lie 31 to 35 um from
+  the pins, at double spacing (run R25).
+- The tile's tree stage no longer mirrors cells after its repair, so that the tile
+  repeats from its placed database (runs R24 and R27).
+- A bench check of the normalizer's clock gate catches the top's control mutant 96
+  outside sign-off (run R23).
+
+3 Closed
+========
+
+Both levels pass the sign-off command with --release in run R27: the tile with all 28
+checks that apply and the top with all 30; signoff/pending is empty. The project's own
+checks pass on the release's databases. The main figures, with release 1.0's in run R27,
+section 3:
+
+- Top: setup +51.1 ps at SS, hold +1.9 ps (shift mode, FF; +6.8 ps in the functional
+  mode), worst signal slew 290.4 ps at SS (limit 320), port skew 33.2 ps, static IR drop
+  1.20%, standard-cell area 3,398 um2, die 113,828 um2, power 150.7 mW in the workload at
+  SS, mutants 96.7% of the full draw and 90.0% of the control draw.
+- Tile: setup +29.6 ps at SS, hold +4.6 ps, clock skew 48.6 ps, static IR drop 0.23%,
+  die 9,702 um2, 42,120 cells after synthesis, mutants 93.3% and 85.0%.
+- Function and verification: row time 4,358 cycles at D = 255 (limit 4,400), group
+  latency 31 cycles, no operand toggle on masked or invalid keys, line and branch
+  coverage 100% at both levels.
+- Own checks: flat timing at SS, TT and FF (setup +9.5 ps at SS, hold +8.4 / +8.4 /
+  +6.8 ps), flat clock (insertion 589.7 ps, limit 595; balance skew 89.5 / 53.9 /
+  54.0 ps, limit 100; 294 stream port registers at 559.6 to 589.7 ps), SLVT share 0.26% /
+  0.59% of cells, idle 3.05% and half rate 51.01% of full load, scan shift of the top's
+  36 chains and of the tile's 4 alone, four-state reset, final-equal.
+- The release run in one window: 3 h 2 min, against about 8 hours for release 1.0.
+
+4 Open
+======
+
+The items below are open in release 1.0.1. None of them is a sign-off item.
+
+- The post-route ECO routes every signal net again (1,909 s of the top's 5,139 s in
+  run R27). A local route of only the changed nets and the kept nets that crowd them is
+  a choice of the flow since commit 7c03513 (make top-post-eco TOP_FIX_ROUTE=local, run
+  R28), after the release; it is not the default and has not passed a full sign-off.
+- The top's hold margin is thin: +1.9 ps in sign-off (shift mode, FF), 4.9 ps less than
+  release 1.0's, and +6.8 ps in flat timing at FF. Flat setup at SS is +9.5 ps (release
+  1.0: +39.4 ps).
+- The SRAMs are the platform's fakeram_256x128 models with typical timing views only;
+  the memory compiler's SRAMs must replace them, with their own views, before tape-out.
+- Power is standard-cell power from zero-delay gate-level simulation of bench runs,
+  without glitch power. No silicon figure exists.
+- Sign-off's mutant tool proves the top's control mutant 96 (u_tile0.first_acc stuck at
+  0) equivalent in some runs (R16, R25, R27) and not in others (R18, R20); the bench
+  check of the normalizer's gate catches it (run R23).
+- The placement stages of both levels still call optimize_mirroring; they repeated in
+  every run compared (runs R24 and R27).
+- The lock check of sign-off is not applicable in a checkout that has no locked limits
+  beside it, as the release run's clone had.
+- The netlists, SPEF and GDS are not committed; make handoff writes them with their
+  checksums (section 7.1).
+
+5 Rebuilding
+============
+
+From a clean checkout of commit db41ba9, with build/ empty (it may be a link to a
+folder elsewhere; the release run used about 12 GB), the following commands rebuild
+every result and the hand-off folder. The activity checksums of bb387b1 must be in
+scripts/handoff/ for make handoff, or make handoff-activity-record writes them.
+
+::
+
+   make signoff
+   make handoff-activity-record
+   make handoff
+
+make signoff places the tile, then builds the tile's back end beside the top's
+synthesis and placement, the tile's sign-off beside the top's back end, and the top's
+sign-off beside the scan, flat, SLVT and power checks, then final-equal. Both sign-offs
+run with --release, which runs every check, lets nothing stay open and compares the
+main figures with runs/signoff.csv. build/release/steps.txt lists each step with its
+result and time, and the target fails if any step failed. A run that stops part way is
+resumed by make signoff in the same checkout, which redoes only the stages whose inputs
+changed. After a change that moves the sign-off figures, the record is written first in
+a run of its own (make top-signoff SIGNOFF_ARGS=--record) and committed, since a release
+run only compares with it. The tools are those named in the README.
+
+6 Hand-off
 ==========
+
+make handoff builds build/handoff/fascia_attn (25 files, 317.1 MB in run R27): the top's
+GDS with its tiles and the SRAM views, the LEF, the Liberty views at SS, TT and FF with
+their late views, the netlist, the SDC of both modes, the SPEF at each corner, the
+tile's views, the power report and the activity files, and a manifest with each file's
+checksum and the commit that it was built from.
+
+7 Release 1.0
+=============
+
+Release 1.0 is commit 67c7092; its release run is run R20. What follows is its notes
+as released.
+
+7.1 Contents
+------------
 
 Release 1.0 of Fascia-ATTN is the hardened block fascia_attn, the epipolar attention
 engine of the depth NPU, on ASAP7 at 900 MHz: eight hardened tiles attn_tile (one query
 lane each), eight 256x128 SRAMs, and the top's stream loader, broadcast feeder and
 spine, result collector and APB registers. The release is commit 67c7092 on main, and
-every result of it is rebuilt by make from that commit (section 4). The release run is
+every result of it is rebuilt by make from that commit (section 7.4). The release run is
 run R20 of the Fascia-ATTN Runs. The release contains the following parts.
 
 - The specification, the interface, the integration notes and the design review (doc/).
@@ -35,8 +167,8 @@ the activity files, and a manifest with each file's checksum and the commit that
 built from. The netlists (3.9 MB for the top and 9.8 MB for the tile), the SPEF and the
 GDS are not committed; they come from the build, and the manifest gives their checksums.
 
-2 Closed
-========
+7.2 Closed
+----------
 
 Both levels pass the sign-off command with --release in run R20, from a clean checkout:
 the tile with all 28 checks that apply and the top with all 30, and signoff/pending is
@@ -64,8 +196,8 @@ gives each figure with its run and commit.
 - Hand-off: views of both levels, integration notes, and the hand-off folder with its
   manifest.
 
-3 Open
-======
+7.3 Open
+--------
 
 The items listed below are open in release 1.0. None of them is a sign-off item.
 
@@ -101,10 +233,10 @@ The items listed below are open in release 1.0. None of them is a sign-off item.
   change that moves the conveyor's clock groups needs flat timing again.
 - The flat hold margins are thin: +5.0, +4.6 and +2.8 ps at SS, TT and FF, on paths
   from tile 0's result registers into the collector's write register (run R20).
-- The netlists, SPEF and GDS are not committed (section 1).
+- The netlists, SPEF and GDS are not committed (section 7.1).
 
-4 Rebuilding
-============
+7.4 Rebuilding
+--------------
 
 From a clean checkout of commit 67c7092, with build/ empty, the following commands rebuild every
 result. build/ may be a link to a folder elsewhere, which needs about 40 GB.

@@ -12,42 +12,30 @@ in `model/`.
 
 ## Status
 
-Release 1.0 is commit 67c7092. Both levels pass the sign-off command in full with --release in
-the release run R20, which rebuilt both levels from RTL to GDS from a clean checkout
-with an empty build folder. The tile `attn_tile` passed all 28 checks that apply; its
-layout repeats run R11 byte for byte up to the final database. The top `fascia_attn`
-passed all 30. The project's own checks (flat timing and flat clock of all eight tiles
-with the top, SLVT share, scan shift, four-state reset, power ratios, group latency,
-operand toggles) pass on the released databases. The RTL is frozen at commit 0eb08b6
-(specification, section 12). The figures below are those of run R20 at commit e544234,
-unless a row names another run; the Fascia-ATTN Release 1.0 Notes (in doc/) list what
-1.0 holds and what is open.
+Release 1.0.1 is commit db41ba9. Its release run R27 rebuilt both levels from RTL to GDS
+in one make signoff from a clean checkout with an empty build folder, in 3 h 2 min on
+15 cores (limit 6 h), and both levels pass the sign-off command in full with --release:
+the tile `attn_tile` all 28 checks that apply, the top `fascia_attn` all 30. The
+project's own checks (flat timing and flat clock of all eight tiles with the top, SLVT
+share, scan shift, four-state reset, power ratios, group latency, operand toggles, the
+normalizer gate, final-equal) pass on the release's databases, and every database of
+the run equals byte for byte the one that views/ and runs/signoff.csv come from. The
+RTL is frozen at commit 0eb08b6 (specification, section 12). The figures below are
+those of run R27 at commit db41ba9 unless a row names another run; the Fascia-ATTN
+Release Notes (in doc/) list what 1.0.1 changes from release 1.0 (commit 67c7092, run
+R20), what it holds and what is open. The hand-off needs the activity checksums of
+commit bb387b1, written after the run by make handoff-activity-record.
 
-Release 1.0.1 is in preparation on main. It keeps the RTL, the outline and the limits,
-and changes the flow as follows. Both levels have been built and signed off with this
-flow, the tile in run R24 and the top in run R25 (commit bd47a0a: SIGNOFF PASS with --record, 29 checks, setup +51.1 ps at SS,
-hold +1.9 ps at FF), and views/ and
-runs/signoff.csv hold those builds' views and figures. The builds reused earlier stages
-and none of it has yet been through one uninterrupted make signoff, so the table below
-still gives release 1.0's figures.
+Release 1.0.1 changes the flow, not the design:
 
 - The tile's Liberty views carry the early clock-to-output arrival of each output and the
   early and late load of the clock pin, so that the top's timing reads the tile-to-top
-  hold paths within 0.1 to 0.4 ps of flat timing (run R22; R20's views were 13 to 25 ps
-  optimistic). The late views are kept beside them for setup and hand-off. The named
-  clock cell swap of release 1.0 (VT_CLOCK_CELLS) is gone, and no flow setting names a
-  generated instance.
+  hold paths within 0.2 to 0.4 ps of flat timing (runs R22 and R25; release 1.0's views
+  were up to 24 ps optimistic). The late views are kept beside them for setup and
+  hand-off. No flow setting names a generated instance.
 - One ECO pass with its full route. The post-route ECO (make top-post-eco, formerly the
   metal ECO top-fix) balances the clock groups on the routed wires, which its route
-  keeps, in place of the second pass and its full route (53 min in R20).
-- The post-route ECO still routes every signal net again by default. Routing only the
-  changed nets and their neighbours stopped the router on kept wires (DRT-1231) in runs
-  R18 and R21; run R21 gives the cause. make top-post-eco TOP_FIX_ROUTE=local routes
-  only the changed nets and the kept nets that crowd them, in a scratch design that
-  holds every other wire as fixed shapes, and splices the result back with a check that
-  every other wire is unchanged (run R28: clean in 7 passes, the stage in 1,226 s
-  against 2,639 s, but setup 5.5 ps lower and one net at 316.9 ps of slew after the
-  flavour swap, limit 320). It has not been signed off and is not the default.
+  keeps, in place of the second pass and its full route.
 - Every stage of both levels is redone only when the content of its inputs changes
   (flow/common/stage.py), with its thread count pinned, so that make signoff resumes
   after an interruption. The top's synthesis and placement run beside the tile's back
@@ -56,102 +44,104 @@ still gives release 1.0's figures.
 - The LEF views obstruct the whole die on every implant layer and every metal up to the
   highest used, with an opening around each pin only. On the pin layers the obstruction
   carries DESIGNRULEWIDTH, the layer's minimum width, so that a router spaces a wire on
-  a pin from it as from minimum-width metal (without it, run R24's first top ECO route
-  did not converge); the flow checks on each level's GDS that the metal beside its edge
-  and pins is that narrow (flow/common/edge_width.py, run R25).
+  a pin from it as from minimum-width metal; the flow checks on each level's GDS that
+  the metal beside its edge and pins is that narrow (flow/common/edge_width.py, run R25).
 - The post-route ECO routes the input port nets whose loads lie more than 20 um from the
-  pin (the scan inputs beside the SRAMs) at double spacing: in run R25's first build its
-  full reroute put a neighbour along scan_in[21], and sign-off failed slew at its port
-  buffer (327.5 ps, limit 320).
+  pin (the scan inputs beside the SRAMs) at double spacing (run R25).
 - A bench check of the normalizer's clock gate from the specification catches the top's
   control mutant 96, which the sign-off's mutant check cannot see (run R23).
-- The tile's tree stage no longer mirrors cells after its repair (optimize_mirroring):
-  from one placed database it gave one of two layouts (runs R19 and R24), and without
-  the call four runs gave equal databases. The tile views in views/attn_tile are those of
-  run R24's tile, built and signed off so.
+- The tile's tree stage no longer mirrors cells after its repair (optimize_mirroring), so
+  that the tile repeats from its placed database (runs R24 and R27).
 - The power check replaces the hierarchy divider in the SPEF's names in both of the forms
-  that OpenROAD writes (escaped and bare); with the bare form left, every driver lacked
-  parasitics and the check failed in run R25.
+  that OpenROAD writes (escaped and bare).
 - make stops when a variable SIGNOFF_MODE is set, on the command line or in the
-  environment: the constraints read it and would hold scan_en at 0 in every flow stage,
-  which broke the first attempt of run R24.
+  environment: the constraints read it and would hold scan_en at 0 in every flow stage.
+
+Since the release, main holds a choice of the post-route ECO's route: make top-post-eco
+TOP_FIX_ROUTE=local routes only the changed nets and the kept nets that crowd them, in a
+scratch design that holds every other wire as fixed shapes, and splices the result back
+with a check that every other wire is unchanged (commit 7c03513, run R28). On the
+release's trimmed top it routed clean in 7 passes and took 1,226 s against 2,639 s for
+the stage, with sign-off's layout and timing checks (drc and the function checks left
+out) passing at setup +46.1 ps and hold +6.8 ps; it is not the default and has not
+passed a full sign-off. The default (signal) routes every signal net again, as the
+release does.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R20, e544234 |
-| Group latency (latency-check) | at most 44 cycles | 31 (COLUMNS 16), 32 (COLUMNS 8) | R20, 4b783a7 |
-| Operand toggles on masked and invalid keys (toggles-check) | none | 0 on 64,325 masked slots each | R20, 4b783a7 |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% (tile and top) | R20 |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 85.0%, tile 93.3% / 85.0% (survivors and their analysis: runs R15 and R20) | R20 |
-| Tile full sign-off, --release | SIGNOFF PASS | PASS, 28 checks | R20, 3d7e1ba |
-| Tile setup / hold slack, sign-off | at least 0 | +29.3 ps (SS) / +5.5 ps (FF) | R20, 3d7e1ba |
-| Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 48.5 ps / 261.9 ps | R17, af9c630 (the same layout as R20's) |
-| Tile static IR drop | at most 0.8% | 0.24% | R20, 3d7e1ba |
-| Tile die area (goal) | at most 9,750 um2 | 9,702 um2 | R20, 3d7e1ba |
-| Tile cells (synthesized) | at most 56,000 (plan 28,000) | 42,120 | R20, 3d7e1ba |
+| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R27, db41ba9 |
+| Group latency (latency-check) | at most 44 cycles | 31 (COLUMNS 16), 32 (COLUMNS 8) | R27, db41ba9 |
+| Operand toggles on masked and invalid keys (toggles-check) | none | 0 on 64,325 masked slots each | R27, db41ba9 |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% (tile and top) | R27, db41ba9 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, tile 93.3% / 85.0% (survivors and their analysis: runs R15 and R27) | R27, db41ba9 |
+| Tile full sign-off, --release | SIGNOFF PASS | PASS, 28 checks | R27, db41ba9 |
+| Tile setup / hold slack, sign-off | at least 0 | +29.6 ps (SS) / +4.6 ps (FF) | R27, db41ba9 |
+| Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 48.6 ps / 261.2 ps | R27, db41ba9 |
+| Tile static IR drop | at most 0.8% | 0.23% | R27, db41ba9 |
+| Tile die area (goal) | at most 9,750 um2 | 9,702 um2 | R27, db41ba9 |
+| Tile cells (synthesized) | at most 56,000 (plan 28,000) | 42,120 | R27, db41ba9 |
 | Tile starting utilization | 58% | 58.01% | R09, 0eb08b6 |
 | Top flat starting utilization | 52% | 52.0% | R14, dc6e54c |
-| Top die area (goal) | at most 114,400 um2 | 113,828 um2 | R20, e544234 |
+| Top die area (goal) | at most 114,400 um2 | 113,828 um2 | R27, db41ba9 |
 | Tile channels | at most 12 um | 4.0 um | R14, dc6e54c |
-| SLVT share, tile / top (slvt-share) | at most 32% | 0.27% / 0.57% of cells (0.33% / 0.35% of area) | R20, e544234 |
-| Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains in 1,429 shift cycles and 36 chains in 2,192 | R20, 3d7e1ba |
-| Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass, control outputs known from cycle 164 | R20, 3d7e1ba |
-| Top full sign-off, --release | SIGNOFF PASS | PASS, 30 checks | R20, e544234 |
-| Top setup / hold slack, sign-off | at least 0 | +71.2 ps (SS) / +6.8 ps (FF) | R20, e544234 |
-| Top static IR drop | at most 2.2% | 1.21% VDD (7.6 mV) / 1.17% VSS | R20, e544234 |
-| Top port skew / clock pin slew, sign-off | 55.6 ps / 60 ps | 24.0 ps (FF; 22.0 at TT) / 44.7 ps at TT; worst signal slew 311.2 ps (limit 320) | R20, e544234 |
-| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 592.0 ps | R20, e544234 |
-| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 80.6 / 49.3 / 64.9 ps across the block at SS / TT / FF; 48.5 ps within a tile at SS | R20, e544234 |
-| Stream port register window (flat-clock) | 550 to 595 ps | 561.0 to 575.7 ps (mean 567.7), none outside | R20, e544234 |
-| Flat timing (flat-timing) | met at SS, TT and FF | setup +39.4 / +208.2 / +283.8 ps, hold +5.0 / +4.6 / +2.8 ps at SS / TT / FF; stream input setup +39.4 ps at SS, stream output hold +49.5 ps at FF | R20, e544234 |
-| Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.05% / 51.02% (full load 113.7 mW of standard cells) | R20, e544234 |
+| SLVT share, tile / top (slvt-share) | at most 32% | 0.26% / 0.59% of cells (0.31% / 0.32% of area) | R27, db41ba9 |
+| Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains in 1,429 shift cycles and 36 chains in 2,192 | R27, db41ba9 |
+| Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass, control outputs known from cycle 164 | R27, db41ba9 |
+| Top full sign-off, --release | SIGNOFF PASS | PASS, 30 checks | R27, db41ba9 |
+| Top setup / hold slack, sign-off | at least 0 | +51.1 ps (SS) / +1.9 ps (FF, shift mode; +6.8 ps in the functional mode) | R27, db41ba9 |
+| Top static IR drop | at most 2.2% | 1.20% VDD (7.58 mV) / 1.17% VSS | R27, db41ba9 |
+| Top port skew / clock pin slew, sign-off | 55.6 ps / 60 ps | 33.2 ps (SS) / 38.1 ps at TT; worst signal slew 290.4 ps (limit 320) | R27, db41ba9 |
+| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 589.7 ps | R27, db41ba9 |
+| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 89.5 / 53.9 / 54.0 ps across the block at SS / TT / FF; 48.6 ps within a tile at SS | R27, db41ba9 |
+| Stream port register window (flat-clock) | 550 to 595 ps | 559.6 to 589.7 ps (mean 580.6), none outside | R27, db41ba9 |
+| Flat timing (flat-timing) | met at SS, TT and FF | setup +9.5 / +196.8 / +277.0 ps, hold +8.4 / +8.4 / +6.8 ps at SS / TT / FF; stream input setup +9.5 ps at SS, stream output hold +59.7 ps at FF | R27, db41ba9 |
+| Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.05% / 51.01% (full load 113.4 mW of standard cells) | R27, db41ba9 |
 
 ![Routed top](doc/images/fascia_attn_final.png)
 
-*The routed top (run R25, commit bd47a0a), M4 and M5 shown: SRAM banks at the west end,
-the stream logic between them, eight tiles in two rows with the spine of 17.3 um between
-them.*
+*The routed top (run R25, commit bd47a0a; the release run R27 built the same database
+byte for byte), M4 and M5 shown: SRAM banks at the west end, the stream logic between
+them, eight tiles in two rows with the spine of 17.3 um between them.*
 
-![VSS drop](doc/images/fascia_attn_ir_vss_r20.png)
+![VSS drop](doc/images/fascia_attn_ir_vss_r27.png)
 
-*The VSS drop of run R20 (7.38 mV, 1.17%; VDD 1.21%), drawn by make ir-map from the
+*The VSS drop of run R27 (7.37 mV, 1.17%; VDD 1.20%), drawn by make ir-map from the
 sign-off run's voltage file. Tiles and SRAMs are single nodes of the analysis, painted
 with their node's drop. Run R14's map (8.5%) is in the specification, section 8.4.*
 
-![Clock arrivals](doc/images/fascia_attn_clock_groups_r20.png)
+![Clock arrivals](doc/images/fascia_attn_clock_groups_r27.png)
 
-*Late clock arrivals at SS by sink group (run R20), drawn by make clock-histogram from
+*Late clock arrivals at SS by sink group (run R27), drawn by make clock-histogram from
 flat-clock's files. The lines mark the stream port window of 550 to 595 ps.*
 
 Closed: the specification and its review tables (doc/, with the review of the changed
 plan, DR-21 to DR-28), the reference model with its tests and directed cases, the
 full-size RTL of both levels, the self-checking testbench with coverage and mutants (in
-CI), both levels from RTL to GDS with SIGNOFF PASS under --release from a clean checkout
-(run R20, release 1.0), the top's scan chains, clock tree, ECO pass, clock trim,
-post-route ECO and threshold voltage swap stage, the LEF and Liberty views of both levels
-at SS, TT and FF (views/), the top's power grid, the skew definition (a balance figure
-read as sign-off reads clock skew, established on the tile at 48.45 ps against
-sign-off's 48.45 ps), the idle and half-rate power figures with the checksums of their
-activity files, the hand-off folder (make handoff), the Fascia-ATTN Integration Notes,
-the Fascia-ATTN Release 1.0 Notes, and the own checks for flat timing, flat clock, group
-latency, operand toggles, the normalizer gate, four-state reset, scan shift, SLVT share
-and the power ratios.
+CI), both levels from RTL to GDS with SIGNOFF PASS under --release in one make signoff
+from a clean checkout (run R27, release 1.0.1, 3 h 2 min), the top's scan chains, clock
+tree, ECO pass, clock trim, post-route ECO and threshold voltage swap stage, the LEF and
+Liberty views of both levels at SS, TT and FF (views/), the top's power grid, the skew
+definition (a balance figure read as sign-off reads clock skew, established on the tile
+at 48.45 ps against sign-off's 48.45 ps), the idle and half-rate power figures with the
+checksums of their activity files, the hand-off folder (make handoff), the Fascia-ATTN
+Integration Notes, the Fascia-ATTN Release Notes, and the own checks for flat timing,
+flat clock, group latency, operand toggles, the normalizer gate, four-state reset, scan
+shift, SLVT share and the power ratios.
 
-Open: release 1.0.1 has not been through its release run, one uninterrupted make
-signoff from a clean checkout with the step times recorded; the builds of runs R24 and
-R25 reused earlier stages (the top's build took 6,850 s from the tree to its views, and
-its sign-off about an hour). The post-route ECO still routes every signal net again (41
-to 64 min in run R25); a trial outside the flow routed only the changed nets, with
-every other wire held as special wiring, clean in 13 min at 4 threads, but it grew its
-freed nets by hand over four rounds and was not signed off (run R26). The top's worst
-hold slack is +1.9 ps (shift mode, FF), 4.9 ps thinner than release 1.0's, and its flat
-setup margin at SS +9.5 ps. The SRAMs are the platform's fakeram_256x128 models with typical timing views only; power leaves out
-glitches and no silicon figure exists. The sign-off's mutant check counts the top's
-control mutant 96 as a survivor unless its tool proves it equivalent, which it did in runs
-R16 and R25 and not in R18 or R20; the bench check of the normalizer gate catches it outside
-sign-off (run R23). The placement stages of both levels still call optimize_mirroring;
-they repeated in every run compared (run R24). The lock check is not applicable outside
-the working repository.
+Open: the post-route ECO of the release routes every signal net again (1,909 s of the
+top's 5,139 s in run R27). Its local route (TOP_FIX_ROUTE=local, run R28) keeps every
+other wire and took half the stage's time, but it is not the default: it has not passed
+a full sign-off, its detours cost 5 ps of setup and bring one net to 316.9 ps of slew
+(limit 320), and a release run of it has not been made. The top's worst hold slack is
++1.9 ps (shift mode, FF), 4.9 ps thinner than release 1.0's, and its flat setup margin
+at SS +9.5 ps. The SRAMs are the platform's fakeram_256x128 models with typical timing
+views only; power leaves out glitches and no silicon figure exists. The sign-off's
+mutant check counts the top's control mutant 96 as a survivor unless its tool proves it
+equivalent, which it did in runs R16, R25 and R27 and not in R18 or R20; the bench
+check of the normalizer gate catches it outside sign-off (run R23). The placement
+stages of both levels still call optimize_mirroring; they repeated in every run
+compared (runs R24 and R27). The lock check is not applicable outside the working
+repository.
 
 ## Tools
 
