@@ -7,9 +7,9 @@ other wire as fixed shapes, outside the flow, and needed four rounds in which th
 nets to free were picked by hand. This run puts the method into the flow as a choice of
 the post-route ECO stage (make top-post-eco TOP_FIX_ROUTE=local) with a rule that picks
 the nets to free in one pass, and builds it three times on run R25's second build
-(commit bd47a0a, the committed top). The flow's default stays the full reroute of
-every signal net (TOP_FIX_ROUTE=signal), so the release flow and its figures do not
-change.
+(commit bd47a0a, the committed top). Builds 1 to 3 ran with the full reroute still the
+default; build 4 signed off the method with --record, and the local route then became
+the flow's default (section 5).
 
 Every build ran from R25's trimmed database (5_2_trim.odb, equal byte for byte to the
 one behind the committed top) in a checkout of its own, at the lowest priority, beside
@@ -141,14 +141,57 @@ The hold figure is better since the local route keeps the wires on which the clo
 and the ECO pass balanced the shift paths; the slew figure is the detour of net4982.
 This run's power and IR figures come without the bench's activity and are not compared.
 
-5 Not done
+5 Build 4: sign-off with --record
+=================================
+
+After the release run R27 had ended, the stage ran once more in the same checkout at
+the committed flow (commit 3b67ac3, make top-build TOP_FIX_ROUTE=local, nothing else on
+the machine), from the same trimmed database, then the sign-off with --record beside
+the release's own checks, as make signoff runs them (the script of run R25's second
+build). The post-route ECO took 1,195 s, its route 7 passes with the violations of
+build 3; the flavour swap wrote a database equal byte for byte to build 3's, so the fill
+stage found its inputs unchanged. The tile's sign-off folder of run R25 stood in the
+checkout for the levels check (the tile is the same). The views were copied into views/
+before the sign-off, which then passed with --record: SIGNOFF PASS, 29 checks (lock,
+frozen, antenna, faults and record not applicable).
+
+========================  =======================  =======================
+Figure                    R27, full reroute        R28, build 4
+========================  =======================  =======================
+post-route ECO            1,909 s                  1,195 s
+setup, SS                 +51.1 ps                 +46.1 ps
+hold, worst               +1.9 ps (shift, FF)      +6.8 ps (FF)
+slew, worst at SS         290.4 ps                 316.9 ps (net4982)
+port skew                 33.2 ps                  29.9 ps
+clock pin slew            38.1 ps                  37.9 ps
+IR drop                   1.20%                    1.20%
+wire                      415,016 um               416,187 um
+power, workload           150.7 mW                 150.7 mW
+mutants, all / control    96.7% / 90.0%            96.7% / 90.0%
+flat setup SS / TT / FF   +9.5 / +196.8 / +277.0   +4.0 / +189.6 / +270.2
+flat hold SS / TT / FF    +8.4 / +8.4 / +6.8       +9.8 / +9.8 / +6.8
+flat insertion, SS        589.7 ps                 581.1 ps
+balance skew SS/TT/FF     89.5 / 53.9 / 54.0 ps    79.4 / 49.6 / 55.7 ps
+stream port registers     559.6 to 589.7 ps        560.3 to 581.1 ps
+power ratios              3.05% / 51.01%           3.05% / 51.01%
+========================  =======================  =======================
+
+Scan shift and four-state reset of both levels and final-equal passed as well. The run
+wrote the top's rows of runs/signoff.csv (setup, hold, power and wire changed), and
+its views replace the committed top views; the flow's default became the local route
+with them, so that make rebuilds the committed top.
+
+6 Not done
 ==========
 
-- No full sign-off run (drc and the function checks left out) and no flat timing were
-  made on a local-route build, so the flow's default stays the full reroute. The setup
-  loss of 5 ps and the slew at net4982 (316.9 ps against 320) are thin.
-- The router's first two passes take 934 of the 1,111 s, since their workers span the
-  whole scratch region, 40% of the die.
+- No release run has been made with the local route: release 1.0.1 (run R27) is built
+  with the full reroute.
+- The local route costs 5.5 ps of flat setup at SS (+4.0 ps left, on m_axis_tready into
+  the collector's row count) and brings net4982 to 316.9 ps of slew (limit 320): its
+  freed nets are routed again among fixed wires and some take longer ways.
+- The router's first two passes take 934 of the 1,111 s of build 3's route, since their
+  workers span the whole scratch region, 40% of the die.
 - The rule frees whole nets, so a net with one M2 jog over a new cell is routed again
   along its whole length; the detours above come from such nets.
-- The release run R27 ran with the default and is not affected by this run.
+- The count of shapes near the clock roots (section 2) was made on builds 2 and 3, not
+  on build 4, which equals build 3 from the flavour swap on.

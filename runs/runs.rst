@@ -68,6 +68,7 @@ R26    fascia_attn  local reroute, trial     +7.7      n/a      +7.8   n/a      
 R27    attn_tile    release sign-off (PASS)  +29.6     0        +4.6   0         0    5,902    db41ba9
 R27    fascia_attn  release sign-off (PASS)  +51.1     0        +1.9   0         0    3,398    db41ba9
 R28    fascia_attn  post-route ECO, local    +4.0      n/a      +7.0   n/a       0    n/a      7c03513
+R28    fascia_attn  sign-off (PASS), local   +46.1     0        +6.8   0         0    3,398    3b67ac3
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
 
 The records below give the cause and the decision of each run.
@@ -99,4 +100,4 @@ The records below give the cause and the decision of each run.
 - R25_top_rebuild.rst: the tile obstruction's design-rule width that let the top's ECO route converge, the top built and signed off with --record on the 1.0.1 flow, the port nets' double spacing after a slew miss, and tile-to-top hold in the views and flat.
 - R26_local_route_trial.rst: a route of only the post-route ECO's changed nets, by retry after DRT-1231 and with the kept nets held as special wiring, outside the flow.
 - R27_release.rst: the release run of release 1.0.1, one make signoff from a clean checkout in 3 h 2 min, with each step's time, the byte-for-byte repeat of the committed layouts, the figures beside release 1.0's and the hand-off.
-- R28_local_route.rst: the post-route ECO's local route in the flow as a choice (TOP_FIX_ROUTE=local), its one-pass rule for the kept nets to free, three builds on R25's trimmed top against the full reroute.
+- R28_local_route.rst: the post-route ECO's local route in the flow (TOP_FIX_ROUTE=local), its one-pass rule for the kept nets to free, four builds on R25's trimmed top against the full reroute, the last signed off with --record, after which it became the default.

@@ -18,11 +18,11 @@ fascia_attn,core_area_um2,110839
 fascia_attn,die_area_um2,113828
 fascia_attn,excepted_endpoints,292
 fascia_attn,exceptions,18
-fascia_attn,hold_slack_ns,0.001901
+fascia_attn,hold_slack_ns,0.006783
 fascia_attn,max_delays_ns,1.111
 fascia_attn,period_ns,1.111
-fascia_attn,power_mw,150.687
-fascia_attn,setup_slack_ns,0.051088
+fascia_attn,power_mw,150.695
+fascia_attn,setup_slack_ns,0.046143
 fascia_attn,synth_cells,14121
 fascia_attn,timed_endpoints,27691
-fascia_attn,wire_length_um,415016
+fascia_attn,wire_length_um,416187

@@ -186,14 +186,16 @@ top-trim: top-eco
 # than FIX_PORT_REACH um from the pin are routed at double spacing (the
 # scan inputs, 31 to 35 um, run R25).
 #
-# TOP_FIX_ROUTE chooses the route. 'signal' (the default) routes every
-# signal net again and keeps the clock wires. 'local' routes only the
-# changed nets and the kept signal nets with M1 or M2 metal over a new,
-# resized or moved cell, in a scratch design of the region within
+# TOP_FIX_ROUTE chooses the route. 'local' (the default since run R28)
+# routes only the changed nets, the kept signal nets with M1 or M2 metal
+# over a new, resized or moved cell and those in the guides of changed
+# nets with a non-default rule, in a scratch design of the region within
 # LOCAL_HALO um of their guides that holds every other wire as fixed
 # shapes (local_cut.py, local_route.tcl at 8 threads, local_splice.py),
-# and keeps every other wire (run R28).
-TOP_FIX_ROUTE ?= signal
+# and keeps every other wire; it sets FIX_REROUTE=local over config.mk's
+# value. 'signal' routes every signal net again and keeps the clock wires,
+# as release 1.0.1 did (run R27: 1,909 s against 1,195 s).
+TOP_FIX_ROUTE ?= local
 TOP_LOCAL_DIR  = $(TOP_OBJECTS)/local_route
 LOCAL_HALO     = 10
 LOCAL_BLOAT    = 0.054
