@@ -74,9 +74,9 @@ section 3:
 The items below are open in release 1.0.1. None of them is a sign-off item.
 
 - The post-route ECO routes every signal net again (1,909 s of the top's 5,139 s in
-  run R27). A local route of only the changed nets and the kept nets that crowd them is
-  a choice of the flow since commit 7c03513 (make top-post-eco TOP_FIX_ROUTE=local, run
-  R28), after the release; it is not the default and has not passed a full sign-off.
+  run R27). After the release, a local route of only the changed nets and the kept nets
+  that crowd them entered the flow (commit 7c03513) and became its default (commit
+  ccd0c52, run R28, signed off with --record); no release run has been made with it.
 - The top's hold margin is thin: +1.9 ps in sign-off (shift mode, FF), 4.9 ps less than
   release 1.0's, and +6.8 ps in flat timing at FF. Flat setup at SS is +9.5 ps (release
   1.0: +39.4 ps).

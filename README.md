@@ -57,15 +57,15 @@ Release 1.0.1 changes the flow, not the design:
 - make stops when a variable SIGNOFF_MODE is set, on the command line or in the
   environment: the constraints read it and would hold scan_en at 0 in every flow stage.
 
-Since the release, main holds a choice of the post-route ECO's route: make top-post-eco
-TOP_FIX_ROUTE=local routes only the changed nets and the kept nets that crowd them, in a
-scratch design that holds every other wire as fixed shapes, and splices the result back
-with a check that every other wire is unchanged (commit 7c03513, run R28). On the
-release's trimmed top it routed clean in 7 passes and took 1,226 s against 2,639 s for
-the stage, with sign-off's layout and timing checks (drc and the function checks left
-out) passing at setup +46.1 ps and hold +6.8 ps; it is not the default and has not
-passed a full sign-off. The default (signal) routes every signal net again, as the
-release does.
+Since the release, the post-route ECO routes locally by default (commit ccd0c52, run
+R28): it routes only the changed nets and the kept nets that crowd them, in a scratch
+design that holds every other wire as fixed shapes, and splices the result back with a
+check that every other wire is unchanged. On the release's trimmed top the stage took
+1,195 s against 1,909 s, and its build passed sign-off with --record (29 checks; setup
++46.1 ps, hold +6.8 ps, worst slew 316.9 ps at SS against 320) and the own checks (flat
+setup +4.0 ps at SS, hold +9.8 / +9.8 / +6.8 ps). views/fascia_attn and the top's rows of
+runs/signoff.csv on main are that build's; a release run with it has not been made.
+TOP_FIX_ROUTE=signal routes every signal net again, as release 1.0.1 does.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -128,13 +128,13 @@ Integration Notes, the Fascia-ATTN Release Notes, and the own checks for flat ti
 flat clock, group latency, operand toggles, the normalizer gate, four-state reset, scan
 shift, SLVT share and the power ratios.
 
-Open: the post-route ECO of the release routes every signal net again (1,909 s of the
-top's 5,139 s in run R27). Its local route (TOP_FIX_ROUTE=local, run R28) keeps every
-other wire and took half the stage's time, but it is not the default: it has not passed
-a full sign-off, its detours cost 5 ps of setup and bring one net to 316.9 ps of slew
-(limit 320), and a release run of it has not been made. The top's worst hold slack is
-+1.9 ps (shift mode, FF), 4.9 ps thinner than release 1.0's, and its flat setup margin
-at SS +9.5 ps. The SRAMs are the platform's fakeram_256x128 models with typical timing
+Open: a release run with the local post-route ECO, which keeps the wires of the nets
+it does not change (run R28); release 1.0.1 routes every signal net again in that stage
+(1,909 s of the top's 5,139 s in run R27). The local route's detours cost 5.5 ps of flat
+setup (+4.0 ps left at SS) and bring one net to 316.9 ps of slew (limit 320). In
+release 1.0.1 the top's worst hold slack is +1.9 ps (shift mode, FF), 4.9 ps thinner
+than release 1.0's (+6.8 ps with the local route), and its flat setup margin at SS
++9.5 ps. The SRAMs are the platform's fakeram_256x128 models with typical timing
 views only; power leaves out glitches and no silicon figure exists. The sign-off's
 mutant check counts the top's control mutant 96 as a survivor unless its tool proves it
 equivalent, which it did in runs R16, R25 and R27 and not in R18 or R20; the bench
@@ -166,7 +166,7 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make tile-gate top-gate` | open timing setup, illegal placement and floating supplies of the placed levels |
 | `make tile-build top-build` | each level from RTL to GDS, with its LEF and Liberty views at SS, TT and FF (build/flow/LEVEL/views); the netlist, SPEF and SDC are in the flow's results |
 | `make tile-signoff top-signoff` | the sign-off command on each level, in build/signoff/ |
-| `make top-eco top-trim top-post-eco top-vt` | the top's ECO pass, clock trim, post-route ECO and threshold voltage swap stage, each from the database of the step before; TOP_FIX_ROUTE=local routes only the post-route ECO's changed nets (run R28, not signed off), the default `signal` every signal net |
+| `make top-eco top-trim top-post-eco top-vt` | the top's ECO pass, clock trim, post-route ECO and threshold voltage swap stage, each from the database of the step before; the post-route ECO routes only its changed nets and the nets they crowd (TOP_FIX_ROUTE=local, the default since run R28), or every signal net with TOP_FIX_ROUTE=signal |
 | `make STAGE_MODE=status top-build` | which stages of a level would run, and why; every stage runs only when the content of its inputs changed |
 | `make gate-check gate-selftest` | the normalizer clock gate check of every bench run, and its self-test on a stuck enable |
 | `make final-equal` | the flow's final netlists and SPEF against sign-off's export, after both sign-offs |
