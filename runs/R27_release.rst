@@ -156,6 +156,6 @@ with this record.
 ======
 
 - The post-route ECO of the release routes every signal net again (1,909 s of the top's
-  5,139 s). Its local route is a choice in the flow since this run (run R28) and not the
-  default.
+  5,139 s). A local route entered the flow after this run and became its default at
+  commit ccd0c52 (run R28); no release run has been made with it.
 - The top's hold margin is thin: +1.9 ps in sign-off (shift mode, FF), +6.8 ps flat.
