@@ -103,13 +103,13 @@ TOP_FIX_ROUTE=signal routes every signal net again, as release 1.0.1 does.
 byte for byte), M4 and M5 shown: SRAM banks at the west end, the stream logic between
 them, eight tiles in two rows with the spine of 17.3 um between them.*
 
-![VSS drop](doc/images/fascia_attn_ir_vss_r27.png)
+![VSS drop](doc/images/fascia_attn_ir_vss_r29.png)
 
 *The VSS drop of run R27 (7.37 mV, 1.17%; VDD 1.20%), drawn by make ir-map from the
 sign-off run's voltage file. Tiles and SRAMs are single nodes of the analysis, painted
 with their node's drop. Run R14's map (8.5%) is in the specification, section 8.4.*
 
-![Clock arrivals](doc/images/fascia_attn_clock_groups_r27.png)
+![Clock arrivals](doc/images/fascia_attn_clock_groups_r29.png)
 
 *Late clock arrivals at SS by sink group (run R27), drawn by make clock-histogram from
 flat-clock's files. The lines mark the stream port window of 550 to 595 ps.*
