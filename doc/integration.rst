@@ -145,22 +145,22 @@ that the neighbours arrive at these figures. A neighbour clocked d later costs d
 setup on the input stream and d of hold in the vector unit, and one clocked d earlier
 costs d of hold on the input stream and d of setup in the vector unit.
 
-The clock insertion of the final database (run R27 of the Fascia-ATTN Runs, the release
-run of release 1.0.1) is given in the following table. Every figure is a late arrival
+The clock insertion of the final database (run R29 of the Fascia-ATTN Runs, the release
+run of release 1.0.2) is given in the following table. Every figure is a late arrival
 after the clk_core pin with the 5% OCV derate, read from the flat clock check's tree
 files, and the port register figures cover all 294 stream port registers.
 
 ======  =================  ============================  ============================
 Corner  Largest insertion  Port registers, minimum       Port registers, maximum
 ======  =================  ============================  ============================
-SS      589.7 ps           559.6 ps                      589.7 ps
-TT      440.2 ps           424.1 ps                      439.6 ps
-FF      373.4 ps           338.7 ps                      358.3 ps
+SS      581.1 ps           560.3 ps                      581.1 ps
+TT      441.8 ps           422.3 ps                      435.0 ps
+FF      375.0 ps           337.5 ps                      359.1 ps
 ======  =================  ============================  ============================
 
 The block's stream timing was checked with the neighbour at 595 ps at SS and at the
 largest insertion at TT and FF, and it passes at every corner (worst stream output hold
-+59.7 ps at FF, worst stream input setup +9.5 ps at SS).
++55.2 ps at FF, worst stream input setup +4.0 ps at SS).
 
 6 Power and IR drop
 ===================
@@ -180,9 +180,9 @@ idle, clock running and no rows  fascia_attn_tb +test=idle      at most 15% of f
 rows at half the sustained rate  fascia_attn_tb +test=halfrate  at most 60% of full load  51.01% of full load
 ===============================  =============================  ========================  =====================
 
-The figures are those of run R27, the release run of release 1.0.1. The SRAMs are left
+The figures are those of run R29, the release run of release 1.0.2. The SRAMs are left
 out of these figures and draw 20.4 mW more in each run, by their Liberty view. At full
-load the tiles take 93.2% of the standard-cell power, and clock, sequential and
+load the tiles take 93.1% of the standard-cell power, and clock, sequential and
 combinational cells take 21.5%, 25.0% and 51.5%, with 2.1% of leakage. At half rate
 the tiles take 92.3%. At idle, leakage is 68.6% and the clock 26.3% of the 3.45 mW.
 The measurement windows are 3.34 us (idle), 19.36 us (half rate) and 24.23 us
@@ -343,8 +343,8 @@ on bits 4t and 4t+1.
 9 Open items
 ============
 
-Both levels pass the sign-off command in full with --release in run R27 of the
-Fascia-ATTN Runs, the release run of release 1.0.1, and no sign-off item is open. The
+Both levels pass the sign-off command in full with --release in run R29 of the
+Fascia-ATTN Runs, the release run of release 1.0.2, and no sign-off item is open. The
 following items remain open for the hand-off; the Fascia-ATTN Release Notes, section 4,
 give each with its reason.
 
@@ -352,8 +352,8 @@ give each with its reason.
   so every path that touches them is an estimate, and their power (20.4 mW in each
   bench run) is what their Liberty view states. The NPU's own SRAMs replace them.
 - The power figures of section 6.1 are standard-cell power from zero-delay gate-level
-  simulation of bench runs on the final netlists (run R27), without glitch power. No
+  simulation of bench runs on the final netlists (run R29), without glitch power. No
   silicon figure exists.
-- The committed LEF and Liberty views equal the built ones byte for byte (run R27), and
+- The committed LEF and Liberty views equal the built ones byte for byte (run R29), and
   sign-off's rebuilt check passed on them. The netlists, SPEF and GDS are not committed
   and come from the build and the hand-off folder, whose manifest gives their checksums.

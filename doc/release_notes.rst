@@ -2,13 +2,143 @@
 Fascia-ATTN Release Notes
 ===========================
 
-1 Release 1.0.1
+1 Release 1.0.2
 ===============
+
+Release 1.0.2 of Fascia-ATTN is commit 4f698d2 on main: the hardened block
+fascia_attn, the epipolar attention engine of the depth NPU, on ASAP7 at 900 MHz, with
+the same RTL (frozen at commit 0eb08b6), outline, limits and contents as releases 1.0
+and 1.0.1 (section 8.1). Its release run is run R29 of the Fascia-ATTN Runs: one make
+signoff from a clean checkout of that commit with an empty build folder, in 2 h 26 min
+on 15 cores, then make handoff. Every database of both levels that the run built equals
+byte for byte the one that views/ and runs/signoff.csv of that commit come from (the
+tile of runs R24, R25 and R27, the top of run R28's build 4); the GDS and SPEF differ in
+their date fields only. The checksums of the power run's activity files for the
+release's netlists (scripts/handoff/activity.sha256), which make handoff needs, were
+written by make handoff-activity-record after the run and are committed in cab1228,
+which changes no build input.
+
+2 Changes from release 1.0.1
+============================
+
+The flow changed as follows; the design, its function and its limits did not.
+
+- The post-route ECO routes locally (TOP_FIX_ROUTE=local, run R28): it routes only the
+  nets that its edits change and the kept nets that crowd them (signal nets with M1 or
+  M2 metal over a new, resized or moved cell, and signal nets inside the guides of the
+  changed nets with a non-default rule), in a scratch design that holds every other
+  wire as fixed shapes, and splices the result back with a check that every other wire
+  is unchanged. The clock wires are kept as before. In the release run the stage took
+  1,137 s against 1,909 s in release 1.0.1's, and routed 2,789 nets, clean in 7 passes.
+  TOP_FIX_ROUTE=signal routes every signal net again, as release 1.0.1 does.
+- Since the stage keeps the wires on which the clock trim and the ECO pass balanced the
+  shift paths, the top's worst hold slack is +6.8 ps (release 1.0.1: +1.9 ps in the
+  shift mode). The freed nets take longer ways among the fixed wires: setup at SS drops
+  from +51.1 to +46.1 ps in sign-off and from +9.5 to +4.0 ps in flat timing, and the
+  worst signal slew rises from 290.4 to 316.9 ps (limit 320).
+
+3 Closed
+========
+
+Both levels pass the sign-off command with --release in run R29: the tile with all 28
+checks that apply and the top with all 30; signoff/pending is empty. The project's own
+checks pass on the release's databases. The main figures, with release 1.0.1's in run
+R29, section 3:
+
+- Top: setup +46.1 ps at SS, hold +6.8 ps at FF, worst signal slew 316.9 ps at SS
+  (limit 320), port skew 29.9 ps, clock pin slew 37.9 ps, static IR drop 1.20%,
+  standard-cell area 3,398 um2, die 113,828 um2, wire 416,187 um, power 150.7 mW in the
+  workload at SS, mutants 96.7% of the full draw and 90.0% of the control draw.
+- Tile (unchanged from release 1.0.1): setup +29.6 ps at SS, hold +4.6 ps, clock skew
+  48.6 ps, static IR drop 0.23%, die 9,702 um2, 42,120 cells after synthesis, mutants
+  93.3% and 85.0%.
+- Function and verification: row time 4,358 cycles at D = 255 (limit 4,400), group
+  latency 31 cycles, no operand toggle on masked or invalid keys, line and branch
+  coverage 100% at both levels.
+- Own checks: flat timing at SS, TT and FF (setup +4.0 / +189.6 / +270.2 ps, hold +9.8 /
+  +9.8 / +6.8 ps), flat clock (insertion 581.1 ps, limit 595; balance skew 79.4 / 49.6 /
+  55.7 ps, limit 100; 294 stream port registers at 560.3 to 581.1 ps), SLVT share
+  0.261% / 0.595% of cells, idle 3.05% and half rate 51.01% of full load, scan shift of
+  the top's 36 chains and of the tile's 4 alone, four-state reset, final-equal.
+- The release run in one window: 2 h 26 min (release 1.0.1: 3 h 2 min; limit 6 h).
+- The post-route ECO keeps the wires of the nets that it does not change.
+
+4 Open
+======
+
+The items below are open in release 1.0.2. None of them is a sign-off item.
+
+- The flat setup margin at SS is thin, +4.0 ps (m_axis_tready into the collector's row
+  count), and the worst signal slew 316.9 ps is 3.1 ps under its limit (net4982 into
+  u_spine/g_pair[3].u_stage/mid_data[142]): the local route frees whole nets, and a
+  freed net is routed again along its whole length among fixed wires. Freeing fewer
+  nets, or keeping the unchanged parts of a freed net, is the next step (run R28,
+  section 6). The top's hold margin is +6.8 ps at FF in sign-off and flat timing.
+- The router's first two passes take 875 of the local route's 1,032 s, since the
+  scratch region is 40% of the die.
+- The SRAMs are the platform's fakeram_256x128 models with typical timing views only;
+  the memory compiler's SRAMs must replace them, with their own views, before tape-out.
+- Power is standard-cell power from zero-delay gate-level simulation of bench runs,
+  without glitch power. No silicon figure exists.
+- Sign-off's mutant tool proves the top's control mutant 96 (u_tile0.first_acc stuck at
+  0) equivalent in some runs (R16, R25, R27, R29) and not in others (R18, R20); the
+  bench check of the normalizer's gate catches it (run R23).
+- The placement stages of both levels still call optimize_mirroring; they repeated in
+  every run compared (runs R24, R27 and R29).
+- The top's sign-off took 195 s longer than release 1.0.1's, in its drc check; why was
+  not looked into.
+- The lock check of sign-off is not applicable in a checkout that has no locked limits
+  beside it, as the release run's clone had.
+- The netlists, SPEF and GDS are not committed; make handoff writes them with their
+  checksums (section 8.1).
+
+5 Rebuilding
+============
+
+From a clean checkout of commit 4f698d2, with build/ empty (it may be a link to a
+folder elsewhere; the release run used about 12 GB), the following commands rebuild
+every result and the hand-off folder. The activity checksums of cab1228 must be in
+scripts/handoff/ for make handoff, or make handoff-activity-record writes them.
+
+::
+
+   make signoff
+   make handoff-activity-record
+   make handoff
+
+make signoff places the tile, then builds the tile's back end beside the top's
+synthesis and placement, the tile's sign-off beside the top's back end, and the top's
+sign-off beside the scan, flat, SLVT and power checks, then final-equal. Both sign-offs
+run with --release, which runs every check, lets nothing stay open and compares the
+main figures with runs/signoff.csv. build/release/steps.txt lists each step with its
+result and time, and the target fails if any step failed. A run that stops part way is
+resumed by make signoff in the same checkout, which redoes only the stages whose inputs
+changed. After a change that moves the sign-off figures, the record is written first in
+a run of its own (make top-signoff SIGNOFF_ARGS=--record) and committed, since a release
+run only compares with it. The tools are those named in the README.
+
+6 Hand-off
+==========
+
+make handoff builds build/handoff/fascia_attn (25 files, 325.6 MB in run R29): the top's
+GDS with its tiles and the SRAM views, the LEF, the Liberty views at SS, TT and FF with
+their late views, the netlist, the SDC of both modes, the SPEF at each corner, the
+tile's views, the power report and the activity files, and a manifest with each file's
+checksum and the commit that it was built from.
+
+7 Release 1.0.1
+===============
+
+Release 1.0.1 is commit db41ba9; its release run is run R27. What follows is its notes
+as released, with their sections renumbered under this one.
+
+7.1 Contents
+------------
 
 Release 1.0.1 of Fascia-ATTN is commit db41ba9 on main: the hardened block
 fascia_attn, the epipolar attention engine of the depth NPU, on ASAP7 at 900 MHz, with
 the same RTL (frozen at commit 0eb08b6), outline, limits and contents as release 1.0
-(section 7.1). Its release run is run R27 of the Fascia-ATTN Runs: one make signoff from
+(section 8.1). Its release run is run R27 of the Fascia-ATTN Runs: one make signoff from
 a clean checkout of that commit with an empty build folder, in 3 h 2 min on 15 cores,
 then make handoff. Every database of both levels that the run built equals byte for
 byte the one that views/ and runs/signoff.csv of that commit come from (runs R24 and
@@ -17,8 +147,8 @@ run's activity files for the release's netlists (scripts/handoff/activity.sha256
 which make handoff needs, were written by make handoff-activity-record after the run
 and are committed in bb387b1, which changes no build input.
 
-2 Changes from release 1.0
-==========================
+7.2 Changes from release 1.0
+----------------------------
 
 The flow changed as follows; the design, its function and its limits did not.
 
@@ -44,8 +174,8 @@ The flow changed as follows; the design, its function and its limits did not.
 - A bench check of the normalizer's clock gate catches the top's control mutant 96
   outside sign-off (run R23).
 
-3 Closed
-========
+7.3 Closed
+----------
 
 Both levels pass the sign-off command with --release in run R27: the tile with all 28
 checks that apply and the top with all 30; signoff/pending is empty. The project's own
@@ -68,8 +198,8 @@ section 3:
   36 chains and of the tile's 4 alone, four-state reset, final-equal.
 - The release run in one window: 3 h 2 min, against about 8 hours for release 1.0.
 
-4 Open
-======
+7.4 Open
+--------
 
 The items below are open in release 1.0.1. None of them is a sign-off item.
 
@@ -92,10 +222,10 @@ The items below are open in release 1.0.1. None of them is a sign-off item.
 - The lock check of sign-off is not applicable in a checkout that has no locked limits
   beside it, as the release run's clone had.
 - The netlists, SPEF and GDS are not committed; make handoff writes them with their
-  checksums (section 7.1).
+  checksums (section 8.1).
 
-5 Rebuilding
-============
+7.5 Rebuilding
+--------------
 
 From a clean checkout of commit db41ba9, with build/ empty (it may be a link to a
 folder elsewhere; the release run used about 12 GB), the following commands rebuild
@@ -119,8 +249,8 @@ changed. After a change that moves the sign-off figures, the record is written f
 a run of its own (make top-signoff SIGNOFF_ARGS=--record) and committed, since a release
 run only compares with it. The tools are those named in the README.
 
-6 Hand-off
-==========
+7.6 Hand-off
+------------
 
 make handoff builds build/handoff/fascia_attn (25 files, 317.1 MB in run R27): the top's
 GDS with its tiles and the SRAM views, the LEF, the Liberty views at SS, TT and FF with
@@ -128,20 +258,20 @@ their late views, the netlist, the SDC of both modes, the SPEF at each corner, t
 tile's views, the power report and the activity files, and a manifest with each file's
 checksum and the commit that it was built from.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit 67c7092; its release run is run R20. What follows is its notes
 as released.
 
-7.1 Contents
+8.1 Contents
 ------------
 
 Release 1.0 of Fascia-ATTN is the hardened block fascia_attn, the epipolar attention
 engine of the depth NPU, on ASAP7 at 900 MHz: eight hardened tiles attn_tile (one query
 lane each), eight 256x128 SRAMs, and the top's stream loader, broadcast feeder and
 spine, result collector and APB registers. The release is commit 67c7092 on main, and
-every result of it is rebuilt by make from that commit (section 7.4). The release run is
+every result of it is rebuilt by make from that commit (section 8.4). The release run is
 run R20 of the Fascia-ATTN Runs. The release contains the following parts.
 
 - The specification, the interface, the integration notes and the design review (doc/).
@@ -167,7 +297,7 @@ the activity files, and a manifest with each file's checksum and the commit that
 built from. The netlists (3.9 MB for the top and 9.8 MB for the tile), the SPEF and the
 GDS are not committed; they come from the build, and the manifest gives their checksums.
 
-7.2 Closed
+8.2 Closed
 ----------
 
 Both levels pass the sign-off command with --release in run R20, from a clean checkout:
@@ -196,7 +326,7 @@ gives each figure with its run and commit.
 - Hand-off: views of both levels, integration notes, and the hand-off folder with its
   manifest.
 
-7.3 Open
+8.3 Open
 --------
 
 The items listed below are open in release 1.0. None of them is a sign-off item.
@@ -233,9 +363,9 @@ The items listed below are open in release 1.0. None of them is a sign-off item.
   change that moves the conveyor's clock groups needs flat timing again.
 - The flat hold margins are thin: +5.0, +4.6 and +2.8 ps at SS, TT and FF, on paths
   from tile 0's result registers into the collector's write register (run R20).
-- The netlists, SPEF and GDS are not committed (section 7.1).
+- The netlists, SPEF and GDS are not committed (section 8.1).
 
-7.4 Rebuilding
+8.4 Rebuilding
 --------------
 
 From a clean checkout of commit 67c7092, with build/ empty, the following commands rebuild every

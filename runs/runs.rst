@@ -7,7 +7,8 @@ Fascia-ATTN Runs
 
 Every run that decided something is listed in the following table. Slack is the worst
 setup slack at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, hold
-the worst hold slack (at SS for the tile, at FF for the top), both in ps. Overflow and DRC are not measured
+the worst hold slack (at SS for the tile, at FF for the top; in the sign-off rows the
+sign-off's worst hold slack over every corner and mode), both in ps. Overflow and DRC are not measured
 before global and detailed routing. Area is the standard-cell area in um2.
 
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
@@ -69,6 +70,8 @@ R27    attn_tile    release sign-off (PASS)  +29.6     0        +4.6   0        
 R27    fascia_attn  release sign-off (PASS)  +51.1     0        +1.9   0         0    3,398    db41ba9
 R28    fascia_attn  post-route ECO, local    +4.0      n/a      +7.0   n/a       0    n/a      7c03513
 R28    fascia_attn  sign-off (PASS), local   +46.1     0        +6.8   0         0    3,398    3b67ac3
+R29    attn_tile    release sign-off (PASS)  +29.6     0        +4.6   0         0    5,902    4f698d2
+R29    fascia_attn  release sign-off (PASS)  +46.1     0        +6.8   0         0    3,398    4f698d2
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
 
 The records below give the cause and the decision of each run.
@@ -101,3 +104,4 @@ The records below give the cause and the decision of each run.
 - R26_local_route_trial.rst: a route of only the post-route ECO's changed nets, by retry after DRT-1231 and with the kept nets held as special wiring, outside the flow.
 - R27_release.rst: the release run of release 1.0.1, one make signoff from a clean checkout in 3 h 2 min, with each step's time, the byte-for-byte repeat of the committed layouts, the figures beside release 1.0's and the hand-off.
 - R28_local_route.rst: the post-route ECO's local route in the flow (TOP_FIX_ROUTE=local), its one-pass rule for the kept nets to free, four builds on R25's trimmed top against the full reroute, the last signed off with --record, after which it became the default.
+- R29_release.rst: the release run of release 1.0.2, with the local post-route ECO, one make signoff from a clean checkout in 2 h 26 min, with each step's time beside R27's, the byte-for-byte repeat of the committed layouts, the figures beside release 1.0.1's and the hand-off.

@@ -12,8 +12,8 @@ in `model/`.
 
 ## Status
 
-Release 1.0.1 is commit db41ba9. Its release run R27 rebuilt both levels from RTL to GDS
-in one make signoff from a clean checkout with an empty build folder, in 3 h 2 min on
+Release 1.0.2 is commit 4f698d2. Its release run R29 rebuilt both levels from RTL to GDS
+in one make signoff from a clean checkout with an empty build folder, in 2 h 26 min on
 15 cores (limit 6 h), and both levels pass the sign-off command in full with --release:
 the tile `attn_tile` all 28 checks that apply, the top `fascia_attn` all 30. The
 project's own checks (flat timing and flat clock of all eight tiles with the top, SLVT
@@ -21,12 +21,24 @@ share, scan shift, four-state reset, power ratios, group latency, operand toggle
 normalizer gate, final-equal) pass on the release's databases, and every database of
 the run equals byte for byte the one that views/ and runs/signoff.csv come from. The
 RTL is frozen at commit 0eb08b6 (specification, section 12). The figures below are
-those of run R27 at commit db41ba9 unless a row names another run; the Fascia-ATTN
-Release Notes (in doc/) list what 1.0.1 changes from release 1.0 (commit 67c7092, run
-R20), what it holds and what is open. The hand-off needs the activity checksums of
-commit bb387b1, written after the run by make handoff-activity-record.
+those of run R29 at commit 4f698d2 unless a row names another run; the Fascia-ATTN
+Release Notes (in doc/) list what 1.0.2 changes from release 1.0.1 (commit db41ba9, run
+R27) and 1.0.1 from release 1.0 (commit 67c7092, run R20), what each holds and what is
+open. The hand-off needs the activity checksums of commit cab1228, written after the
+run by make handoff-activity-record.
 
-Release 1.0.1 changes the flow, not the design:
+Release 1.0.2 changes the flow, not the design: the post-route ECO routes locally (run
+R28). It routes only the nets that its edits change and the kept nets that crowd them,
+in a scratch design that holds every other wire as fixed shapes, and splices the result
+back with a check that every other wire is unchanged; the clock wires are kept. In R29
+the stage took 1,137 s against 1,909 s in release 1.0.1's run. Keeping the wires on
+which the clock trim balanced the shift paths raises the top's worst hold slack from
++1.9 to +6.8 ps; the freed nets' longer ways cost 5.0 ps of setup at SS in sign-off
+(+46.1 ps left) and 5.5 ps in flat timing (+4.0 ps left), and bring one net to 316.9 ps
+of slew (limit 320).
+TOP_FIX_ROUTE=signal routes every signal net again, as release 1.0.1 does.
+
+Release 1.0.1 changed the flow from release 1.0 as follows:
 
 - The tile's Liberty views carry the early clock-to-output arrival of each output and the
   early and late load of the clock pin, so that the top's timing reads the tile-to-top
@@ -34,8 +46,8 @@ Release 1.0.1 changes the flow, not the design:
   were up to 24 ps optimistic). The late views are kept beside them for setup and
   hand-off. No flow setting names a generated instance.
 - One ECO pass with its full route. The post-route ECO (make top-post-eco, formerly the
-  metal ECO top-fix) balances the clock groups on the routed wires, which its route
-  keeps, in place of the second pass and its full route.
+  metal ECO top-fix) balances the clock groups on the routed wires in place of the
+  second pass and its full route.
 - Every stage of both levels is redone only when the content of its inputs changes
   (flow/common/stage.py), with its thread count pinned, so that make signoff resumes
   after an interruption. The top's synthesis and placement run beside the tile's back
@@ -57,69 +69,59 @@ Release 1.0.1 changes the flow, not the design:
 - make stops when a variable SIGNOFF_MODE is set, on the command line or in the
   environment: the constraints read it and would hold scan_en at 0 in every flow stage.
 
-Since the release, the post-route ECO routes locally by default (commit ccd0c52, run
-R28): it routes only the changed nets and the kept nets that crowd them, in a scratch
-design that holds every other wire as fixed shapes, and splices the result back with a
-check that every other wire is unchanged. On the release's trimmed top the stage took
-1,195 s against 1,909 s, and its build passed sign-off with --record (29 checks; setup
-+46.1 ps, hold +6.8 ps, worst slew 316.9 ps at SS against 320) and the own checks (flat
-setup +4.0 ps at SS, hold +9.8 / +9.8 / +6.8 ps). views/fascia_attn and the top's rows of
-runs/signoff.csv on main are that build's; a release run with it has not been made.
-TOP_FIX_ROUTE=signal routes every signal net again, as release 1.0.1 does.
-
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R27, db41ba9 |
-| Group latency (latency-check) | at most 44 cycles | 31 (COLUMNS 16), 32 (COLUMNS 8) | R27, db41ba9 |
-| Operand toggles on masked and invalid keys (toggles-check) | none | 0 on 64,325 masked slots each | R27, db41ba9 |
-| Coverage, lines / branches | 90% / 90% | 100% / 100% (tile and top) | R27, db41ba9 |
-| Mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, tile 93.3% / 85.0% (survivors and their analysis: runs R15 and R27) | R27, db41ba9 |
-| Tile full sign-off, --release | SIGNOFF PASS | PASS, 28 checks | R27, db41ba9 |
-| Tile setup / hold slack, sign-off | at least 0 | +29.6 ps (SS) / +4.6 ps (FF) | R27, db41ba9 |
-| Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 48.6 ps / 261.2 ps | R27, db41ba9 |
-| Tile static IR drop | at most 0.8% | 0.23% | R27, db41ba9 |
-| Tile die area (goal) | at most 9,750 um2 | 9,702 um2 | R27, db41ba9 |
-| Tile cells (synthesized) | at most 56,000 (plan 28,000) | 42,120 | R27, db41ba9 |
+| Row time at D = 255 (bench_row_cycles) | at most 4,400 cycles | 4,358 | R29, 4f698d2 |
+| Group latency (latency-check) | at most 44 cycles | 31 (COLUMNS 16), 32 (COLUMNS 8) | R29, 4f698d2 |
+| Operand toggles on masked and invalid keys (toggles-check) | none | 0 on 64,325 masked slots each | R29, 4f698d2 |
+| Coverage, lines / branches | 90% / 90% | 100% / 100% (tile and top) | R29, 4f698d2 |
+| Mutants caught, all / control | 85% / 70% | top 96.7% / 90.0%, tile 93.3% / 85.0% (survivors and their analysis: runs R15 and R29) | R29, 4f698d2 |
+| Tile full sign-off, --release | SIGNOFF PASS | PASS, 28 checks | R29, 4f698d2 |
+| Tile setup / hold slack, sign-off | at least 0 | +29.6 ps (SS) / +4.6 ps (FF) | R29, 4f698d2 |
+| Tile clock skew / mean insertion, sign-off | 80 ps / 350 ps | 48.6 ps / 261.2 ps | R29, 4f698d2 |
+| Tile static IR drop | at most 0.8% | 0.23% | R29, 4f698d2 |
+| Tile die area (goal) | at most 9,750 um2 | 9,702 um2 | R29, 4f698d2 |
+| Tile cells (synthesized) | at most 56,000 (plan 28,000) | 42,120 | R29, 4f698d2 |
 | Tile starting utilization | 58% | 58.01% | R09, 0eb08b6 |
 | Top flat starting utilization | 52% | 52.0% | R14, dc6e54c |
-| Top die area (goal) | at most 114,400 um2 | 113,828 um2 | R27, db41ba9 |
+| Top die area (goal) | at most 114,400 um2 | 113,828 um2 | R29, 4f698d2 |
 | Tile channels | at most 12 um | 4.0 um | R14, dc6e54c |
-| SLVT share, tile / top (slvt-share) | at most 32% | 0.26% / 0.59% of cells (0.31% / 0.32% of area) | R27, db41ba9 |
-| Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains in 1,429 shift cycles and 36 chains in 2,192 | R27, db41ba9 |
-| Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass, control outputs known from cycle 164 | R27, db41ba9 |
-| Top full sign-off, --release | SIGNOFF PASS | PASS, 30 checks | R27, db41ba9 |
-| Top setup / hold slack, sign-off | at least 0 | +51.1 ps (SS) / +1.9 ps (FF, shift mode; +6.8 ps in the functional mode) | R27, db41ba9 |
-| Top static IR drop | at most 2.2% | 1.20% VDD (7.58 mV) / 1.17% VSS | R27, db41ba9 |
-| Top port skew / clock pin slew, sign-off | 55.6 ps / 60 ps | 33.2 ps (SS) / 38.1 ps at TT; worst signal slew 290.4 ps (limit 320) | R27, db41ba9 |
-| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 589.7 ps | R27, db41ba9 |
-| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 89.5 / 53.9 / 54.0 ps across the block at SS / TT / FF; 48.6 ps within a tile at SS | R27, db41ba9 |
-| Stream port register window (flat-clock) | 550 to 595 ps | 559.6 to 589.7 ps (mean 580.6), none outside | R27, db41ba9 |
-| Flat timing (flat-timing) | met at SS, TT and FF | setup +9.5 / +196.8 / +277.0 ps, hold +8.4 / +8.4 / +6.8 ps at SS / TT / FF; stream input setup +9.5 ps at SS, stream output hold +59.7 ps at FF | R27, db41ba9 |
-| Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.05% / 51.01% (full load 113.4 mW of standard cells) | R27, db41ba9 |
+| SLVT share, tile / top (slvt-share) | at most 32% | 0.261% / 0.595% of cells (0.312% / 0.324% of area) | R29, 4f698d2 |
+| Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains in 1,429 shift cycles and 36 chains in 2,192 | R29, 4f698d2 |
+| Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass, control outputs known from cycle 164 | R29, 4f698d2 |
+| Top full sign-off, --release | SIGNOFF PASS | PASS, 30 checks | R29, 4f698d2 |
+| Top setup / hold slack, sign-off | at least 0 | +46.1 ps (SS) / +6.8 ps (FF, both modes) | R29, 4f698d2 |
+| Top static IR drop | at most 2.2% | 1.20% VDD (7.58 mV) / 1.17% VSS | R29, 4f698d2 |
+| Top port skew / clock pin slew, sign-off | 55.6 ps / 60 ps | 29.9 ps (FF) / 37.9 ps at TT; worst signal slew 316.9 ps (limit 320) | R29, 4f698d2 |
+| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 581.1 ps | R29, 4f698d2 |
+| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 79.4 / 49.6 / 55.7 ps across the block at SS / TT / FF; 48.6 ps within a tile at SS | R29, 4f698d2 |
+| Stream port register window (flat-clock) | 550 to 595 ps | 560.3 to 581.1 ps (mean 575.4), none outside | R29, 4f698d2 |
+| Flat timing (flat-timing) | met at SS, TT and FF | setup +4.0 / +189.6 / +270.2 ps, hold +9.8 / +9.8 / +6.8 ps at SS / TT / FF; stream input setup +4.0 ps at SS, stream output hold +55.2 ps at FF | R29, 4f698d2 |
+| Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.05% / 51.01% (full load 113.4 mW of standard cells) | R29, 4f698d2 |
 
 ![Routed top](doc/images/fascia_attn_final.png)
 
-*The routed top (run R25, commit bd47a0a; the release run R27 built the same database
-byte for byte), M4 and M5 shown: SRAM banks at the west end, the stream logic between
+*The routed top (release run R29, commit 4f698d2), M4 and M5 shown: SRAM banks at the west end, the stream logic between
 them, eight tiles in two rows with the spine of 17.3 um between them.*
 
 ![VSS drop](doc/images/fascia_attn_ir_vss_r29.png)
 
-*The VSS drop of run R27 (7.37 mV, 1.17%; VDD 1.20%), drawn by make ir-map from the
+*The VSS drop of run R29 (7.37 mV, 1.17%; VDD 1.20%), drawn by make ir-map from the
 sign-off run's voltage file. Tiles and SRAMs are single nodes of the analysis, painted
 with their node's drop. Run R14's map (8.5%) is in the specification, section 8.4.*
 
 ![Clock arrivals](doc/images/fascia_attn_clock_groups_r29.png)
 
-*Late clock arrivals at SS by sink group (run R27), drawn by make clock-histogram from
+*Late clock arrivals at SS by sink group (run R29), drawn by make clock-histogram from
 flat-clock's files. The lines mark the stream port window of 550 to 595 ps.*
 
 Closed: the specification and its review tables (doc/, with the review of the changed
 plan, DR-21 to DR-28), the reference model with its tests and directed cases, the
 full-size RTL of both levels, the self-checking testbench with coverage and mutants (in
 CI), both levels from RTL to GDS with SIGNOFF PASS under --release in one make signoff
-from a clean checkout (run R27, release 1.0.1, 3 h 2 min), the top's scan chains, clock
-tree, ECO pass, clock trim, post-route ECO and threshold voltage swap stage, the LEF and
+from a clean checkout (run R29, release 1.0.2, 2 h 26 min), the top's scan chains, clock
+tree, ECO pass, clock trim, post-route ECO with its local route, which keeps the wires of
+the nets that it does not change, and threshold voltage swap stage, the LEF and
 Liberty views of both levels at SS, TT and FF (views/), the top's power grid, the skew
 definition (a balance figure read as sign-off reads clock skew, established on the tile
 at 48.45 ps against sign-off's 48.45 ps), the idle and half-rate power figures with the
@@ -128,20 +130,21 @@ Integration Notes, the Fascia-ATTN Release Notes, and the own checks for flat ti
 flat clock, group latency, operand toggles, the normalizer gate, four-state reset, scan
 shift, SLVT share and the power ratios.
 
-Open: a release run with the local post-route ECO, which keeps the wires of the nets
-it does not change (run R28); release 1.0.1 routes every signal net again in that stage
-(1,909 s of the top's 5,139 s in run R27). The local route's detours cost 5.5 ps of flat
-setup (+4.0 ps left at SS) and bring one net to 316.9 ps of slew (limit 320). In
-release 1.0.1 the top's worst hold slack is +1.9 ps (shift mode, FF), 4.9 ps thinner
-than release 1.0's (+6.8 ps with the local route), and its flat setup margin at SS
-+9.5 ps. The SRAMs are the platform's fakeram_256x128 models with typical timing
+Open: the local route's detours. It frees whole nets, and a freed net is routed again
+along its whole length among fixed wires, so the flat setup margin at SS is +4.0 ps
+(5.5 ps less than release 1.0.1's, on m_axis_tready into the collector's row count) and
+one net reads 316.9 ps of slew (limit 320); freeing fewer nets, or keeping a freed net's
+unchanged parts, is the next step. The router's first two passes take 875 of the local
+route's 1,032 s, since its scratch region is 40% of the die. The top's hold margin is
++6.8 ps at FF. The SRAMs are the platform's fakeram_256x128 models with typical timing
 views only; power leaves out glitches and no silicon figure exists. The sign-off's
 mutant check counts the top's control mutant 96 as a survivor unless its tool proves it
-equivalent, which it did in runs R16, R25 and R27 and not in R18 or R20; the bench
+equivalent, which it did in runs R16, R25, R27 and R29 and not in R18 or R20; the bench
 check of the normalizer gate catches it outside sign-off (run R23). The placement
 stages of both levels still call optimize_mirroring; they repeated in every run
-compared (runs R24 and R27). The lock check is not applicable outside the working
-repository.
+compared (runs R24, R27 and R29). The top's sign-off took 195 s longer in R29 than in
+R27, in its drc check, for a reason not looked into. The lock check is not applicable
+outside the working repository.
 
 ## Tools
 
