@@ -138,8 +138,10 @@ row time at D = 255              4,358 cycles                  4,358 cycles
 
 The top's worst setup path is m_axis_tready into u_collector/rows_count[9] at SS, its
 worst hold path u_feeder/launch_qload[6] into the scan input of
-u_spine/g_pair[2].u_stage/mid_data[181] at FF; the tile-to-top hold path from tile 7's
-result into collector conveyor stage 7 reads +9.4 ps at SS. The worst slew is net4982's
+u_spine/g_pair[2].u_stage/mid_data[181] at FF. The worst hold path at SS and TT runs
+from tile 7's result into collector conveyor stage 7 (res_data[107]) and reads +9.4 and
++9.5 ps in sign-off, which reads the tile by its views, against +9.8 ps at both corners
+in flat timing on the same path: the views stay on the pessimistic side, within 0.4 ps. The worst slew is net4982's
 far load, 3.1 ps under the limit, after the flavour swap moved its driver to SLVT (run
 R28, section 3). The top's mutant survivors are 22 (u_spine.pending[2] inverted) in the
 full draw and 92 and 94 in the control draw, analysed in run R15; mutant 96
