@@ -78,19 +78,23 @@ module attn_collector (
     end
   end
 
-  // The checks wait for the first reset, so that a random start
-  // before reset is not judged.
+  // The checks assume functional operation: they wait for a reset,
+  // so that a random start is not judged, are off while scan_en is
+  // high, and wait for the next reset after a shift, which leaves
+  // the registers holding scan data.
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (!rst_n)
       reset_seen <= 1'b1;
   end
 
-  a_conveyor_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_conveyor_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_en)
     !res_valid[0] || !shifting || group_done);
 
-  a_lanes_in_step: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_lanes_in_step: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_en)
     res_valid == 8'h00 || res_valid == 8'hff);
 
   // ------------------------------------------------------------------
@@ -225,7 +229,7 @@ module attn_collector (
   assign r_addr1 = write[1] ? write_addr : issue_word[7:0];
   assign r_wdata = conveyor[0];
 
-  a_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_en)
     (write & read) == 2'b00);
 
   assign last_pixel_written = group_done;

@@ -180,16 +180,20 @@ module attn_loader (
 
   assign bank_ready = bank_full;
 
-  // The checks wait for the first reset, so that a random start
-  // before reset is not judged.
+  // The checks assume functional operation: they wait for a reset,
+  // so that a random start is not judged, are off while scan_en is
+  // high, and wait for the next reset after a shift, which leaves
+  // the registers holding scan data.
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (!rst_n)
       reset_seen <= 1'b1;
   end
 
-  a_fill_bank_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_fill_bank_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_en)
     !store || !bank_full[fill_bank]);
 
   // ------------------------------------------------------------------

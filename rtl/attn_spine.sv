@@ -47,16 +47,20 @@ module attn_spine (
     end
   end
 
-  // The checks wait for the first reset, so that a random start
-  // before reset is not judged.
+  // The checks assume functional operation: they wait for a reset,
+  // so that a random start is not judged, are off while scan_en is
+  // high, and wait for the next reset after a shift, which leaves
+  // the registers holding scan data.
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (!rst_n)
       reset_seen <= 1'b1;
   end
 
-  a_pending_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+  a_pending_range: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen || scan_en)
     !(group_returned && !group_issued && pending == 3'd0) && !(group_issued && pending == 3'd7));
 
   // ------------------------------------------------------------------

@@ -410,6 +410,7 @@ module attn_tile
     .clk_root      (clk_root),
     .clk_normalize (clk_normalize),
     .rst_q         (rst_q),
+    .scan_en       (scan_en),
     .last_acc      (last_acc),
     .accumulator   (accumulator),
     .total         (total),
@@ -427,6 +428,7 @@ module attn_tile
     .clk_root      (clk_root),
     .clk_normalize (clk_normalize),
     .rst_q         (rst_q),
+    .scan_en       (scan_en),
     .done          (normalizer_done),
     .quotient      (quotient),
     .inexact       (inexact),
@@ -441,48 +443,52 @@ module attn_tile
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
-  // The checks wait for the first reset, so that a random start
-  // before reset is not judged.
+  // The checks assume functional operation: they wait for a reset,
+  // so that a random start is not judged, are off while scan_en is
+  // high, and wait for the next reset after a shift, which leaves
+  // the registers holding scan data.
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (!rst_q)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (!rst_q)
       reset_seen <= 1'b1;
   end
 
   a_dot_operands_hold: assert property (
-    @(posedge clk_core) disable iff (!rst_q || !reset_seen)
+    @(posedge clk_core) disable iff (!rst_q || !reset_seen || scan_en)
     !key_p |=> $stable(q_operand) && $stable(k_operand)
   );
 
   a_scale_operands_hold: assert property (
-    @(posedge clk_core) disable iff (!rst_q || !reset_seen)
+    @(posedge clk_core) disable iff (!rst_q || !reset_seen || scan_en)
     !key_d1 |=> $stable(dot_sum) && $stable(scale_work)
   );
 
   a_pv_operands_hold: assert property (
-    @(posedge clk_core) disable iff (!rst_q || !reset_seen)
+    @(posedge clk_core) disable iff (!rst_q || !reset_seen || scan_en)
     !key_s2 |=> $stable(weight) && $stable(v_max)
   );
 
   a_normalizer_free: assert property (
-    @(posedge clk_core) disable iff (!rst_q || !reset_seen)
+    @(posedge clk_core) disable iff (!rst_q || !reset_seen || scan_en)
     last_acc |-> !normalizer_busy
   );
 
   if (HALVES == 2) begin : g_half_checks
     a_slot_pairs: assert property (
-      @(posedge clk_core) disable iff (!rst_q || !reset_seen)
+      @(posedge clk_core) disable iff (!rst_q || !reset_seen || scan_en)
       key_p && !half |=> key_p && $stable(data_p)
     );
 
     a_half_at_group_start: assert property (
-      @(posedge clk_core) disable iff (!rst_q || !reset_seen)
+      @(posedge clk_core) disable iff (!rst_q || !reset_seen || scan_en)
       first_p |-> !half
     );
 
     a_half_at_query: assert property (
-      @(posedge clk_core) disable iff (!rst_q || !reset_seen)
+      @(posedge clk_core) disable iff (!rst_q || !reset_seen || scan_en)
       qload_p |-> !half
     );
   end

@@ -9,6 +9,7 @@ module attn_tile_result
   input  logic                                   clk_root,
   input  logic                                   clk_normalize,
   input  logic                                   rst_q,
+  input  logic                                   scan_en,
   input  logic                                   done,
   input  logic [CHANNELS-1:0][QUOTIENT_BITS-1:0] quotient,
   input  logic [CHANNELS-1:0]                    inexact,
@@ -56,18 +57,22 @@ module attn_tile_result
   // ------------------------------------------------------------------
   // Assertions
   // ------------------------------------------------------------------
-  // The checks wait for the first reset, so that a random start
-  // before reset is not judged.
+  // The checks assume functional operation: they wait for a reset,
+  // so that a random start is not judged, are off while scan_en is
+  // high, and wait for the next reset after a shift, which leaves
+  // the registers holding scan data.
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk_normalize) begin
-    if (!rst_q)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (!rst_q)
       reset_seen <= 1'b1;
   end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_check
     a_result_range: assert property (
-      @(posedge clk_normalize) disable iff (!rst_q || !reset_seen)
+      @(posedge clk_normalize) disable iff (!rst_q || !reset_seen || scan_en)
       done |-> ({1'b0, whole[c]} + (DATA_WIDTH+1)'(round_up[c])) <= (DATA_WIDTH+1)'(127 + negative[c])
     );
   end

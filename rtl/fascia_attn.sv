@@ -529,16 +529,20 @@ module fascia_attn (
     end
   end
 
-  // The checks wait for the first reset, so that a random start
-  // before reset is not judged.
+  // The checks assume functional operation: they wait for a reset,
+  // so that a random start is not judged, are off while scan_en is
+  // high, and wait for the next reset after a shift, which leaves
+  // the registers holding scan data.
   bit reset_seen = 1'b0;
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n)
+    if (scan_en)
+      reset_seen <= 1'b0;
+    else if (!core_rst_n)
       reset_seen <= 1'b1;
   end
 
-  a_group_latency: assert property (@(posedge clk_core) disable iff (!core_rst_n || !reset_seen)
+  a_group_latency: assert property (@(posedge clk_core) disable iff (!core_rst_n || !reset_seen || scan_en)
     !key_age[44] || latency_credit > 0);
 
 endmodule
