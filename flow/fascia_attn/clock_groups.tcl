@@ -53,6 +53,26 @@ proc group_delay_in_front {iterm} {
   return ""
 }
 
+# The delay buffers in front of an entry, nearest first
+proc group_in_front {iterm} {
+  set cells {}
+  while {[set delay [group_delay_in_front $iterm]] ne ""} {
+    lappend cells $delay
+    set iterm [$delay findITerm A]
+  }
+  return $cells
+}
+
+# The SLVT twin of an RVT cell, or "" if there is none
+proc group_twin {master} {
+  set name [$master getName]
+  if {![string match *_ASAP7_75t_R $name]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+  return [expr {$twin eq "NULL" ? "" : $twin}]
+}
+
 # ------------------------------------------------------------------
 # Groups
 # ------------------------------------------------------------------
@@ -108,15 +128,19 @@ proc stream_port_pins {} {
 # ------------------------------------------------------------------
 # A group that holds a stream port register keeps its mean late arrival
 # in the port window and the rest in the sink window. A group outside
-# its window gains or loses whole delay buffers at its entry. A buffer
-# is removed only where a balance put one, at the tree or in an earlier
-# stage. Returns the groups with their new entries.
+# its window gains or loses whole delay buffers at its entry, never
+# going below the window's low end. A buffer is removed only where a
+# balance put one, at the tree or in an earlier stage. The port window
+# (22 ps) is narrower than one delay buffer, so a group left over its
+# high end gets SLVT cells on its own clock path, nearest the entry
+# first, as in the clock trim. Returns the groups with their new entries.
 proc balance_clock_groups {groups port_pins label} {
   set block [ord::get_db_block]
   set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
   set step $::env(CLOCK_DELAY_STEP)
   set added 0
   set removed 0
+  set swapped 0
   set index 0
   dict for {name group} $groups {
     lassign $group entry sinks
@@ -129,11 +153,13 @@ proc balance_clock_groups {groups port_pins label} {
     }
     lassign [expr {$at_port ? $::env(ECO_PORT_WINDOW) : $::env(ECO_CLOCK_WINDOW)}] lowest highest
     set mean [group_late $sinks]
+    set added_here 0
+    set removed_here 0
     set count 0
     if {$mean < $lowest} {
       set count [expr {int(ceil(($lowest - $mean) / $step))}]
     } elseif {$mean > $highest} {
-      set count [expr {-int(ceil(($mean - $highest) / $step))}]
+      set count [expr {-int(floor(($mean - $lowest) / $step))}]
     }
     if {$count} {
       utl::report [format "$label clock group %-50s %s mean %.1f ps, window %s to %s, %+d buffers" $name \
@@ -157,6 +183,7 @@ proc balance_clock_groups {groups port_pins label} {
       $buffer setPlacementStatus PLACED
       set entry [$buffer findITerm A]
       incr added
+      incr added_here
       incr count -1
     }
     while {$count < 0} {
@@ -175,10 +202,32 @@ proc balance_clock_groups {groups port_pins label} {
       odb::dbInst_destroy $delay
       odb::dbNet_destroy $output
       incr removed
+      incr removed_here
       incr count
     }
     dict set groups $name [list $entry $sinks]
+
+    # faster cells where whole buffers overshoot; the new buffers have
+    # no parasitics yet, so the mean is predicted from the step
+    set expected [expr {$mean + ($added_here - $removed_here) * $step}]
+    if {$expected > $highest} {
+      foreach cell [concat [group_in_front $entry] [list [$entry getInst]]] {
+        if {$expected <= $highest} {
+          break
+        }
+        set twin [group_twin [$cell getMaster]]
+        if {$twin eq ""} {
+          continue
+        }
+        set before [group_late $sinks]
+        $cell swapMaster $twin
+        set expected [expr {$expected - ($before - [group_late $sinks])}]
+        incr swapped
+      }
+      utl::report [format "$label clock group %-50s %s expected at %.1f ps after SLVT cells" $name \
+        [expr {$at_port ? "port" : "    "}] $expected]
+    }
   }
-  utl::report "$label clock balance: $added delay buffers added, $removed removed"
+  utl::report "$label clock balance: $added delay buffers added, $removed removed, $swapped cells made SLVT"
   return $groups
 }

@@ -165,13 +165,15 @@ export HOLD_SLACK_MARGIN      = 0
 # ------------------------------------------------------------------
 # ECO on the trial route (eco.tcl), group means of late arrivals at SS
 # in ps. Groups that hold a stream port register keep their mean inside
-# 556 to 581, within the port window of 550 to 595; the others inside
+# 556 to 578, within the port window of 550 to 595; the others inside
 # 540 to 578, near the tiles' registers and with room for a group's own
-# spread under the insertion limit of 595. Both windows are wider than
-# one delay buffer (24.5 ps). The hold margin covers what the full route
-# after the pass moves (run R16: +4 ps repaired, -10 ps routed). The
-# post-route ECO balances the groups again to the same windows.
-export ECO_PORT_WINDOW    = 556 581
+# spread under the insertion limit of 595. The port window is narrower
+# than one delay buffer (24.5 ps), so SLVT cells take a group the rest
+# of the way down (clock_groups.tcl). The hold margin covers what the
+# full route after the pass moves (run R16: +4 ps repaired, -10 ps
+# routed). The post-route ECO balances the groups again to the same
+# windows.
+export ECO_PORT_WINDOW    = 556 578
 export ECO_CLOCK_WINDOW   = 540 578
 export ECO_SETUP_MARGIN   = 5
 export ECO_HOLD_MARGIN    = 10

@@ -57,9 +57,15 @@ foreach net [$block getNets] {
   }
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {eco_pin_name $iterm}]]
 }
+# A cell swapped to another threshold voltage keeps its footprint, its
+# place and its wires, so only the footprint counts as its cell.
+proc eco_footprint {inst} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+}
+
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [eco_footprint $inst]
 }
 
 # Every wire is routed again at the end of this stage, so the trial's
@@ -173,7 +179,7 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [eco_footprint $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -201,7 +207,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
       set inst_name [[$iterm getInst] getName]
       if {![dict exists $cells_before $inst_name]
-          || [dict get $cells_before $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
+          || [dict get $cells_before $inst_name] ne [eco_footprint [$iterm getInst]]} {
         set changed 1
         break
       }

@@ -131,9 +131,15 @@ foreach net [$block getNets] {
   }
   dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {fix_pin_name $iterm}]]
 }
+# A cell swapped to another threshold voltage keeps its footprint, its
+# place and its wires, so only the footprint counts as its cell.
+proc fix_footprint {inst} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+}
+
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+  dict set cells_before [$inst getName] [fix_footprint $inst]
 }
 
 global_route -start_incremental
@@ -338,7 +344,7 @@ fix_report "fix after repair"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [fix_footprint $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -410,7 +416,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
       set inst_name [[$iterm getInst] getName]
       if {![dict exists $cells_before $inst_name]
-          || [dict get $cells_before $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
+          || [dict get $cells_before $inst_name] ne [fix_footprint [$iterm getInst]]} {
         set changed 1
         break
       }
