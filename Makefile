@@ -15,10 +15,6 @@ include scripts/checks_flat.mk
 include scripts/checks_scan.mk
 include scripts/checks_power.mk
 include scripts/handoff.mk
-include eco/eco.mk
-include eco/flow.mk
-include scripts/base_layers.mk
-include eco/checks.mk
 
 .PHONY: all test ci model-test cases-check function assertions tile-early-ci top-early-ci \
         floorplan-check floorplan-check-selftest top-floorplan-check place tile-gate top-gate \

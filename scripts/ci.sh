@@ -50,12 +50,8 @@ flow_job=$!
 step model-test make --no-print-directory model-test
 step cases-check make --no-print-directory cases-check
 step function make --no-print-directory JOBS=6 function
-step eco-function bash -c 'make --no-print-directory eco-source &&
-    signoff run signoff/fascia_attn_eco.toml -j 6 --only lock,design,bench --out build/signoff/eco_function_ci'
 step assertions make --no-print-directory assertions
 step gate-selftest make --no-print-directory gate-selftest
-step base-layers-selftest make --no-print-directory base-layers-selftest
-step patch-selftest python3 -B -m pytest -p no:cacheprovider -q eco/test_find_patch.py
 step retry-selftest python3 -B -m pytest -p no:cacheprovider -q flow/fascia_attn/test_local_retry.py
 
 # ------------------------------------------------------------------
