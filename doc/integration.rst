@@ -93,7 +93,9 @@ result stream  m_axis_tdata, m_axis_tvalid,  vector unit       0 to 445 ps  0 to
 APB            every apb port                APB bridge        0 to 4.5 ns  0 to 4.5 ns
 =============  ============================  ================  ===========  ============
 
-Both streams follow AXI4-Stream, with back-pressure and gaps allowed on any beat. A row
+Both streams follow AXI4-Stream. The shared buffer may leave gaps on any beat and the
+vector unit may hold m_axis_tready low on any beat, but a result packet has no gap while
+m_axis_tready stays high. A row
 is 768 input beats and 256 output beats. At the full window, rows back to back are 4,358
 clk_core cycles apart, so the shared buffer must deliver a row's 768 beats and the vector
 unit take 256 beats within that time to sustain the rate. The half-rate power target is

@@ -73,7 +73,8 @@ an error, and the loader waits for the next beat without limit.
 
 s_axis_tready comes from a flop and does not depend on s_axis_tvalid in the same cycle.
 It is high whenever the loader owns a bank that is not yet full, whether it is synced or
-hunting, and may be high with no beat offered. It is low while neither bank is free for
+hunting, and may be high with no beat offered. It may also be low for one cycle after a
+row is dropped on V pixel 254 or 255 while the other bank is full. It is low while neither bank is free for
 filling, while rst_core_n is asserted, and for a few cycles after its release (section
 5).
 
@@ -109,7 +110,8 @@ their V packets were completed.
 A beat is taken at a rising edge of clk_core at which m_axis_tvalid and m_axis_tready
 are both high. Once m_axis_tvalid is high, it stays high with tdata and tlast unchanged
 until the beat is taken, except at a core reset. While m_axis_tready stays high, one
-beat leaves every cycle until the end of the packet, and the next packet may start in
+beat leaves every cycle until the end of the packet, also in the cycles right after
+m_axis_tready rises again, and the next packet may start in
 the cycle after. m_axis_tready may stay low for any number of cycles, and no result is
 lost. m_axis_tdata and m_axis_tlast carry no meaning while m_axis_tvalid is low. ROWS
 counts a row when its last beat is taken.
