@@ -80,7 +80,10 @@ module attn_cdc (
     end
   end
 
-  assign cfg_pending = cfg_wanted | cfg_req | cfg_ack_sync;
+  // A core reset can close a transfer that the core did not load, and
+  // cfg_wanted is set only in the cycle after the handshake is idle again,
+  // so the core's request is read here directly.
+  assign cfg_pending = cfg_wanted | cfg_req | cfg_ack_sync | ~shadow_valid_sync;
 
   // ------------------------------------------------------------------
   // Configuration, core side
@@ -91,9 +94,12 @@ module attn_cdc (
     .q   (cfg_req_sync)
   );
 
+  // The acknowledge is held high in reset. pclk then drops a request
+  // raised before the reset, and no word loads until the request has been
+  // low, so an old request is never taken as new after the release.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      cfg_ack      <= 1'b0;
+      cfg_ack      <= 1'b1;
       shadow_valid <= 1'b0;
     end else begin
       if (cfg_req_sync & ~cfg_ack) begin
@@ -156,9 +162,10 @@ module attn_cdc (
     .q   (status_req_sync)
   );
 
+  // Acknowledge held high in reset, as on the core side
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
-      status_ack    <= 1'b0;
+      status_ack    <= 1'b1;
       status_busy   <= 1'b0;
       status_rows   <= 16'd0;
       status_errors <= 16'd0;
