@@ -22,9 +22,21 @@ Liberty  Timing views at SS, TT and FF, each written in a session of its own, in
          arrival, for hold, and fascia_attn_CORNER_late.lib with the late one, for setup
 netlist  Final Verilog netlist
 SPEF     Extracted parasitics at each corner
-SDC      Constraints of the func and shift modes
+SDC      The func and shift modes as sign-off timed them, fascia_attn.func.sdc and
+         fascia_attn.shift.sdc, each read on its own
 power    Idle and half-rate figures with the activity runs behind them (section 6)
 =======  =============================================================================
+
+The two SDC files hold the constraints that sign-off applied in each mode, written back
+by OpenSTA, so they need no sign-off installation and no environment variable. Every
+port delay counts from the register clock pin that sign-off took as the mean clock
+arrival (section 5), the clocks are propagated, and in the func file scan_en and every
+scan_in bit are held at 0. Times are in ps and capacitances in fF. Where that pin
+differs between corners, a mode comes as one file a corner instead,
+fascia_attn.MODE.CORNER.sdc, to be read with the same corner's Liberty and SPEF.
+Sign-off also times recovery, removal and clock gating checks, which OpenSTA enables
+outside the SDC, and it reads the ASAP7 sequential libraries with the condition of the
+clock gates' falling arc removed.
 
 2 Clocks
 ========

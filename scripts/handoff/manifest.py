@@ -125,8 +125,12 @@ def build(args):
         sources[f"top/{top}_{corner}_late.lib"] = Path(args.top_views) / f"{top}_{corner}_late.lib"
         sources[f"top/{top}_{corner}.spef"] = Path(args.top_signoff) / "parasitics" / f"{corner}.spef"
         sources[f"tile/{tile}_{corner}.lib"] = Path(args.tile_views) / f"{tile}_{corner}.lib"
+    # One standalone file a mode, or one a mode and corner
     for mode in MODES:
-        sources[f"top/{top}.{mode}.sdc"] = Path(args.constraints) / f"{top}.{mode}.sdc"
+        names = [f"{top}.{mode}.sdc"]
+        if not (Path(args.constraints) / names[0]).is_file():
+            names = [f"{top}.{mode}.{corner}.sdc" for corner in CORNERS]
+        sources.update({f"top/{name}": Path(args.constraints) / name for name in names})
     activity = {f"activity/{run}.saif.gz": Path(args.power) / "window" / f"{run}.saif" for run in RUNS}
     ratios = Path(args.power) / "ratios.txt"
     kit = {}
@@ -309,7 +313,7 @@ def main():
     folder.add_argument("--tile-results", required=True)
     folder.add_argument("--tile-views", required=True)
     folder.add_argument("--tile-signoff", required=True)
-    folder.add_argument("--constraints", default="constraints")
+    folder.add_argument("--constraints", required=True)
     folder.add_argument("--power", required=True)
     folder.add_argument("--activity-sums", required=True)
     folder.add_argument("--platform", required=True)

@@ -232,7 +232,8 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make gate-check gate-selftest` | the normalizer clock gate check of every bench run, and its self-test on a stuck enable |
 | `make final-equal` | the flow's final netlists and SPEF against sign-off's export, after both sign-offs |
 | `make clock-histogram ir-map` | clock arrivals by sink group, and the drop map of one rail, from the last flat-clock and sign-off runs |
-| `make handoff` | the hand-off folder build/handoff/fascia_attn with its manifest |
+| `make handoff` | the hand-off folder build/handoff/fascia_attn with its manifest, its SDC files written standalone from each mode as sign-off sources it (build/handoff/fascia_attn.sdc) |
+| `make handoff-sdc-check handoff-sdc-selftest` | the hand-off's SDC files read alone in sta on its netlist and SPEF, against the constraints and slacks of the sessions that wrote them, and the check on a copy with one port delay moved and one without its case analysis, each of which must fail |
 | `make own-checks` | flat timing, flat clock, SLVT share, power ratios, latency, toggles, normalizer gate, scan shift, four-state reset |
 | `make signoff` | the release run: the tile placed, then built beside the top's synthesis and placement, the tile's sign-off beside the top's back end, the top's sign-off beside the scan, flat, SLVT and power checks, then final-equal; both sign-offs with --release, which compares the figures with the committed runs/signoff.csv (RELEASE_SIGNOFF=--record writes the figures instead, after a flow change that moves them); each step's log and time in build/release/, and a rerun after an interruption redoes only what is out of date. make stops when a variable SIGNOFF_MODE is set, since the constraints read it and would hold scan_en at 0 in the flow |
 
