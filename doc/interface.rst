@@ -213,7 +213,10 @@ after the last of these. While the core is out of reset, this takes at most 150 
 the last write. A transfer needs up to one pclk cycle to start, three clk_core cycles to
 reach the core and three pclk cycles for the acknowledge to return, about 45 ns, and its
 return to idle takes as long again. A write just after a transfer started waits for that
-one to end, so about 135 ns pass at most.
+one to end, so about 135 ns pass at most. After the release of either reset it reads 0
+within 200 ns, unless a write follows. The reset synchronizer takes up to two cycles of
+its clock and the close of a handshake that the reset left open up to about 45 ns,
+ahead of one transfer and its return to idle, so about 155 ns pass at most.
 
 4.5 Status snapshot
 -------------------
