@@ -127,7 +127,7 @@ section 4.
 ======  ======  ======  ==========  ===================================================
 Offset  Name    Access  Reset       Contents
 ======  ======  ======  ==========  ===================================================
-0x00    ID      RO      0x46410101  Identification, 0x46410100 up to release 1.1
+0x00    ID      RO      0x46410100  Identification, 0x46410101 from release 1.2
 0x04    WINDOW  RW      0x000000FF  Window D in [7:0]
 0x08    SCALE   RW      0x00000100  Logit scale in [15:0]
 0x0C    STATUS  RO      0x00000001  CFG_PENDING in [0], BUSY in [1]

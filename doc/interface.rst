@@ -159,7 +159,7 @@ read as 0.
 ======  ======  ======  ==========  ======================================
 Offset  Name    Access  Reset       Description
 ======  ======  ======  ==========  ======================================
-0x00    ID      RO      0x46410101  Identification (0x46410100 up to release 1.1)
+0x00    ID      RO      0x46410100  Identification (0x46410101 from release 1.2)
 0x04    WINDOW  RW      0x000000FF  Window D
 0x08    SCALE   RW      0x00000100  Logit scale
 0x0C    STATUS  RO      0x00000001  Configuration and core status
@@ -173,7 +173,7 @@ The fields are listed in the following table.
 Register  Bits     Field        Access  Reset       Description
 ========  =======  ===========  ======  ==========  ======================================================
 ID        [31:16]  PART         RO      0x4641      Identifies the block in every release
-ID        [15:0]   REVISION     RO      0x0101      0x0101 from release 1.2, 0x0100 up to release 1.1
+ID        [15:0]   REVISION     RO      0x0100      0x0100 up to release 1.1, 0x0101 from release 1.2
 WINDOW    [7:0]    D            RW      0xFF        Query i attends to keys j with 0 <= i - j <= D.
 WINDOW    [31:8]                RO      0           Reserved
 SCALE     [15:0]   SCALE        RW      0x0100      Unsigned scale of the dot product, value SCALE / 2^16
