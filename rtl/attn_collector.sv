@@ -137,32 +137,39 @@ module attn_collector (
   // ------------------------------------------------------------------
   // Drain read
   // ------------------------------------------------------------------
-  // A read is issued every cycle on the guess that the word before it is
-  // taken. A word that finds the output register full is dropped and read
-  // again, so no skid buffer is needed behind the single-cycle SRAM output.
+  // A read is issued every cycle on the guess that the word arriving from
+  // the SRAM is kept, in the output register or in the skid. No read is
+  // issued while the skid is full and a word arrives, and a word that
+  // finds both registers full is read again. The read address so depends
+  // on registers alone, and the late m_axis_tready drives only enables.
   logic       draining;
   logic       drain_bank;
   logic [8:0] next_word;
   logic       fetched;
-  logic       fetched_match;
-  logic [7:0] fetched_addr;
   logic [8:0] issue_word;
   logic       issue;
+  logic       out_free;
+  logic       keep;
   logic       accept;
+  logic       source_last;
   logic       drain_done;
+  logic       skid_valid;
 
-  assign accept     = fetched & fetched_match & (~m_axis_tvalid | m_axis_tready);
-  assign issue_word = next_word + {8'd0, fetched & fetched_match};
-  assign issue      = draining & ~issue_word[8];
-  assign drain_done = accept & (fetched_addr == 8'd255);
+  assign out_free    = ~m_axis_tvalid | m_axis_tready;
+  assign keep        = fetched & (~skid_valid | out_free);
+  assign accept      = (skid_valid | fetched) & out_free;
+  assign issue_word  = next_word + {8'd0, fetched};
+  assign issue       = draining & ~issue_word[8] & ~(skid_valid & fetched);
+  assign source_last = skid_valid ? next_word[8] : (next_word[7:0] == 8'd255);
+  assign drain_done  = accept & source_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      draining      <= 1'b0;
-      drain_bank    <= 1'b0;
-      next_word     <= 9'd0;
-      fetched       <= 1'b0;
-      fetched_match <= 1'b0;
+      draining   <= 1'b0;
+      drain_bank <= 1'b0;
+      next_word  <= 9'd0;
+      fetched    <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
       if (drain_done) begin
         draining   <= 1'b0;
@@ -170,16 +177,12 @@ module attn_collector (
       end else if (!draining && filled[drain_bank]) begin
         draining  <= 1'b1;
         next_word <= 9'd0;
-      end else if (accept) begin
+      end else if (keep) begin
         next_word <= next_word + 9'd1;
       end
-      fetched       <= issue;
-      fetched_match <= (fetched & fetched_match) ? accept : 1'b1;
+      fetched    <= issue;
+      skid_valid <= skid_valid ? (~out_free | fetched) : (fetched & ~out_free);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    fetched_addr <= issue_word[7:0];
   end
 
   // ------------------------------------------------------------------
@@ -235,6 +238,28 @@ module attn_collector (
   assign last_pixel_written = group_done;
 
   // ------------------------------------------------------------------
+  // Skid register
+  // ------------------------------------------------------------------
+  logic [127:0] read_data;
+  logic         skid_load;
+  logic         skid_clk;
+  logic [127:0] skid_data;
+
+  assign read_data = drain_bank ? r_rdata1 : r_rdata0;
+  assign skid_load = fetched & (skid_valid ~^ out_free);
+
+  attn_icg u_skid_icg (
+    .clk     (clk),
+    .en      (skid_load | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= read_data;
+  end
+
+  // ------------------------------------------------------------------
   // Output register
   // ------------------------------------------------------------------
   logic out_en;
@@ -253,12 +278,12 @@ module attn_collector (
     if (!rst_n) begin
       m_axis_tlast <= 1'b0;
     end else begin
-      m_axis_tlast <= (fetched_addr == 8'd255);
+      m_axis_tlast <= source_last;
     end
   end
 
   always_ff @(posedge out_clk) begin
-    m_axis_tdata <= drain_bank ? r_rdata1 : r_rdata0;
+    m_axis_tdata <= skid_valid ? skid_data : read_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
