@@ -111,10 +111,13 @@ A beat is taken at a rising edge of clk_core at which m_axis_tvalid and m_axis_t
 are both high. Once m_axis_tvalid is high, it stays high with tdata and tlast unchanged
 until the beat is taken, except at a core reset. While m_axis_tready stays high, one
 beat leaves every cycle until the end of the packet, also in the cycles right after
-m_axis_tready rises again, and the next packet may start in
-the cycle after. m_axis_tready may stay low for any number of cycles, and no result is
-lost. m_axis_tdata and m_axis_tlast carry no meaning while m_axis_tvalid is low. ROWS
-counts a row when its last beat is taken.
+m_axis_tready rises again, and the next packet may start in the cycle after.
+m_axis_tready may stay low for any number of cycles, and no result is lost. m_axis_tdata
+and m_axis_tlast carry no meaning while m_axis_tvalid is low. ROWS counts a row when its
+last beat is taken. A row that starts as soon as its V packet is complete offers its
+first result beat at the (N + 43)th clk_core edge after the edge that takes its last V
+beat, N as in the Fascia-ATTN Specification, section 2.1 (m_axis_tvalid rises at the
+edge before, so a receiver with m_axis_tready high takes the beat at that edge).
 
 4 APB registers
 ===============
