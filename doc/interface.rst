@@ -114,10 +114,11 @@ beat leaves every cycle until the end of the packet, also in the cycles right af
 m_axis_tready rises again, and the next packet may start in the cycle after.
 m_axis_tready may stay low for any number of cycles, and no result is lost. m_axis_tdata
 and m_axis_tlast carry no meaning while m_axis_tvalid is low. ROWS counts a row when its
-last beat is taken. A row that starts as soon as its V packet is complete offers its
-first result beat at the (N + 43)th clk_core edge after the edge that takes its last V
-beat, N as in the Fascia-ATTN Specification, section 2.1 (m_axis_tvalid rises at the
-edge before, so a receiver with m_axis_tready high takes the beat at that edge).
+last beat is taken. A row that starts as soon as its V packet is complete, with the
+previous packet taken, offers its first result beat at the (N + 43)th clk_core edge
+after the edge that takes its last V beat, N as in the Fascia-ATTN Specification,
+section 2.1. m_axis_tvalid rises at the edge before, so a receiver with m_axis_tready
+high takes the beat at that edge.
 
 4 APB registers
 ===============
@@ -216,10 +217,11 @@ after the last of these. While the core is out of reset, this takes at most 150 
 the last write. A transfer needs up to one pclk cycle to start, three clk_core cycles to
 reach the core and three pclk cycles for the acknowledge to return, about 45 ns, and its
 return to idle takes as long again. A write just after a transfer started waits for that
-one to end, so about 135 ns pass at most. After the release of either reset it reads 0
-within 200 ns, unless a write follows. The reset synchronizer takes up to two cycles of
-its clock and the close of a handshake that the reset left open up to about 45 ns,
-ahead of one transfer and its return to idle, so about 155 ns pass at most.
+one to end, so about 135 ns pass at most. After the release of either reset, with the
+other reset high and both clocks running, it reads 0 within 200 ns, unless a write
+follows. The reset synchronizer takes up to two cycles of its clock and the close of a
+handshake that the reset left open up to about 45 ns, ahead of one transfer and its
+return to idle, so about 155 ns pass at most.
 
 4.5 Status snapshot
 -------------------
