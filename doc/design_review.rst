@@ -292,6 +292,72 @@ DR-38  ID had no field layout, so a driver that      low       ID[31:16] identif
        release.
 =====  ============================================  ========  ========================================  ======================================  ======
 
+1.5 Changed plan: result drain, handshake resets, port groups and scan assertions
+----------------------------------------------------------------------------------
+
+The result drain gains a skid register (Specification 7), the handshakes a reset state
+in which no side takes an old request or acknowledge as new (Specification 5.3), the
+clock groups of the stream port registers the window of 556 to 578 ps (Specification
+9.1), and the assertions a rule for shift mode (Specification 12.2). A reviewer who saw
+only the requirements and the changed plan gave DR-39 to DR-49, listed in the following
+table. Partly means that the named check was run only outside the committed tests.
+
+=====  ============================================  ========  ========================================  ======================================  ======
+ID     Failing case                                  Severity  Fix                                       Covered by                              Status
+=====  ============================================  ========  ========================================  ======================================  ======
+DR-39  A one-word skid holds too little if the read  high      The read is issued from registers, and a  gap monitor in every bench run,         open
+       enable comes from registers: a stall of two             word that finds the output and skid       slow_receiver phase of the
+       cycles leaves three words for two places.               registers full is read again. The skid    backpressure run
+                                                               then covers the re-read, so no gap
+                                                               follows (Specification 7). A bank is
+                                                               freed when its last word is in the
+                                                               output register, so a re-read word is
+                                                               never read from a reused bank.
+DR-40  m_axis_tready's new loads (skid and output    medium    The SRAM address and enable stay on       signoff timing, flat timing at SS, TT   open
+       enables, the skid's clock gate, the word                registers. m_axis_tready reaches enables  and FF
+       count) are not budgeted.                                and the word count only, as before the
+                                                               skid, within the 445 ps budget.
+DR-41  The first result beat at edge N + 43 cannot   medium    The figure is measured, at both COLUMNS   directed simulation of the mended       partly
+       be derived from the listed stages, and needs            settings and six windows. The condition   collector (not committed)
+       the previous packet taken.                              on the previous packet is added
+                                                               (Interface 3).
+DR-42  CFG_PENDING could read 0 during a core reset  medium    CFG_PENDING holds the synchronized        reset_apb_status phase of the           partly
+       when the two synchronizers resolve a cycle              acknowledge, which the core holds high    reset_apb run; directed simulation of
+       apart.                                                  through its reset, so it stays 1 until    attn_cdc (not committed)
+                                                               the core has taken a transfer after the
+                                                               release.
+DR-43  The 200 ns and 150 ns bounds fail with the    medium    The bound after a reset holds with the    reset_both run                          partly
+       resets released apart or with a clock                   other reset high and both clocks running
+       stopped.                                                (Interface 4.4).
+DR-44  A reset while the other clock is stopped      medium    Each reset needs both clocks running      none needed                             closed
+       depends on the synchronizers' reset values.             (Specification 5.3), so the case is
+                                                               outside the rules.
+DR-45  A port group at 556 ps with a register 8 ps   medium    The window of each register is checked    flat-clock on the final databases       open
+       below its mean breaks the 550 ps end of the             after the post-route ECO, at every
+       port window.                                            corner.
+DR-46  The narrower window is the port groups' (22   low       Wording changed (Specification 9.1). A    the flow's clock group report, flat-    open
+       ps), not the port window, and an SLVT step              swap takes a few ps, and the swaps stop   clock
+       could overshoot below 556 ps.                           once the mean is at or below 578 ps.
+DR-47  The s_axis_tready exception reads against     low       The exception is stated as one cycle      protocol run                            open
+       the sentence before it.                                 after a dropped row (Interface 2.2), no
+                                                               beat is lost.
+DR-48  The ID reset value differs between Interface  medium    The tables give this design's value,      apb run                                 closed
+       4.2 and release 1.2.                                    0x46410100, and 0x46410101 for release
+                                                               1.2 beside it.
+DR-49  The assertions' scan rule is not in the       medium    Specification 12.2 states the rule.       scan_hold phase, run with assertions    open
+       plan, and only rst_core_n may turn them on              Every listed assertion is in the          at both COLUMNS settings
+       again.                                                  clk_core domain and waits for
+                                                               rst_core_n.
+=====  ============================================  ========  ========================================  ======================================  ======
+
+The same review found sound the drain with stalls of 1, 2, 3 and 7 cycles, at beats 0
+and 255, in the cycle a word arrives and at a core reset mid-packet; the row rate with a
+receiver ready 2 cycles in 33 (4,224 cycles a packet against 4,358 a row); the reset
+lengths of 38.9 ns and 35.5 ns against 40 ns; each reset alone and both in every phase
+of both handshakes with both clocks running; CFG_PENDING 110 ns at worst after a write
+and 95 to 110 ns after a release; the port groups' arithmetic (578 + 17 = 595 ps); the
+row-start condition; and the status round of 67.8 ns.
+
 2 Checked and found sound
 =========================
 
