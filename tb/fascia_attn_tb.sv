@@ -37,6 +37,12 @@ module fascia_attn_tb;
   localparam int     SETTLED_RESETS     = 6;
   localparam int     STOP_MARGIN_CYCLES = 40;
   localparam int     STOP_PASSES        = 12;
+  localparam int     GAP_REPORTS        = 5;
+  localparam longint PRESETN_HOLD_PS    = 400_000;
+  localparam longint STATUS_DELAY_PS    = 200_000;
+  localparam longint STATUS_WATCH_PS    = 400_000;
+  localparam longint SCAN_PERIOD_PS     = 10_000;
+  localparam int     SCAN_CYCLES        = 200;
 
   // Inputs change a fixed delay after the edge of their own clock and outputs
   // are sampled at the edge. An input changed in the time step of the edge
@@ -78,6 +84,8 @@ module fascia_attn_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
+  logic         scan_en;
+  logic [35:0]  scan_in;
   logic [35:0]  scan_out;
 
   fascia_attn dut (
@@ -102,8 +110,8 @@ module fascia_attn_tb;
     .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
-    .scan_en       (1'b0),
-    .scan_in       (36'd0),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
 
@@ -346,6 +354,11 @@ module fascia_attn_tb;
   int     sink_ready_percent = 0;
   int     sink_stall_left = 0;
   stall_t stall_plan [$];
+  int     sink_period = 0;
+  int     sink_high = 0;
+  bit     beat_due = 0;
+  int     output_gaps = 0;
+  bit     scan_en_next = 0;
 
   // ------------------------------------------------------------------
   // Scoreboard
@@ -449,6 +462,7 @@ module fascia_attn_tb;
   function automatic void finish_row(attn_row row);
     int cycles;
     row.drained_ps = now_ps();
+    row.used_window = (candidates.size() == 1) ? candidates[0].window : -1;
     row_end_cycles.push_back(cycle);
     rows_checked++;
     rows_since_reset++;
@@ -552,6 +566,16 @@ module fascia_attn_tb;
   endfunction
 
   function automatic void check_output();
+    // m_axis_tvalid leaves a flop, so a beat taken mid-packet must be followed
+    // by the next one in the very next cycle, whatever m_axis_tready does then
+    if (beat_due && m_axis_tvalid !== 1'b1) begin
+      output_gaps++;
+      if (output_gaps <= GAP_REPORTS)
+        report_error($sformatf("m_axis_tvalid low in the cycle after pixel %0d of row %s was taken", output_pixel - 1,
+                               rows[expected_rows[0]].name));
+    end
+    beat_due = 0;
+
     if (m_axis_tvalid === 1'b1 && output_pixel == 0 && !head_offered && expected_rows.size() != 0) begin
       head_offered = 1;
       banks_held--;
@@ -565,9 +589,10 @@ module fascia_attn_tb;
     end
     output_stalled = 0;
 
-    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
       accept_output_beat();
-    else if (m_axis_tvalid === 1'b1) begin
+      beat_due = (output_pixel != 0);
+    end else if (m_axis_tvalid === 1'b1) begin
       output_stalled = 1;
       stalled_data = m_axis_tdata;
       stalled_last = m_axis_tlast;
@@ -617,7 +642,9 @@ module fascia_attn_tb;
     if (sink_stall_left > 0) begin
       sink_stall_left--;
       next_tready = 1'b0;
-    end else
+    end else if (sink_period != 0)
+      next_tready = (cycle % sink_period >= sink_period - sink_high);
+    else
       next_tready = (random_range(0, 99) < sink_ready_percent);
   endfunction
 
@@ -680,6 +707,9 @@ module fascia_attn_tb;
     s_axis_tlast = next_tlast;
     s_axis_tuser = next_tuser;
     m_axis_tready = next_tready;
+    scan_en = scan_en_next;
+    if (scan_en_next)
+      scan_in = {4'(random_word()), random_word()};
 
     if (releasing) begin
       core_in_reset = 0;
@@ -705,6 +735,7 @@ module fascia_attn_tb;
     candidates.delete();
     output_pixel = 0;
     output_stalled = 0;
+    beat_due = 0;
     banks_held = 0;
     head_offered = 0;
     ready_excused = 0;
@@ -773,6 +804,24 @@ module fascia_attn_tb;
       core_reset_next = 0;
     end
   end
+
+  // presetn between pclk edges
+  longint presetn_fall_ps = -1;
+  longint presetn_release_ps = 0;
+
+  initial forever begin
+    @(core_tick);
+    if (presetn_fall_ps >= 0) begin
+      if (presetn_fall_ps > now_ps())
+        #(real'(presetn_fall_ps - now_ps()) / 1000.0);
+      presetn_next = 1'b0;
+      presetn = 1'b0;
+      presetn_fall_ps = -1;
+    end
+  end
+
+  always @(posedge presetn)
+    presetn_release_ps = now_ps();
 
   // ------------------------------------------------------------------
   // Test sequences
@@ -1265,6 +1314,8 @@ module fascia_attn_tb;
       wait_cycles(400);
       expect_register(ADDR_ROWS, rows_since_reset & 'hFFFF, "ROWS");
       expect_register(ADDR_ERRORS, (errors_since_reset > 'hFFFF) ? 'hFFFF : errors_since_reset, "ERRORS");
+      if (output_gaps > GAP_REPORTS)
+        report_error($sformatf("%0d mid-packet gaps on m_axis in all, the first %0d listed above", output_gaps, GAP_REPORTS));
       if (!stopping)
         $display("test %s: %0d rows and %0d result beats checked, %0d input beats, %0d rows cut by %0d resets, %0d cycles",
                  test_name, rows_checked, beats_checked, beats_sent, rows_cut, core_resets - 1, cycle);
@@ -1981,6 +2032,263 @@ module fascia_attn_tb;
       finish_run();
     endtask
 
+    // ------------------------------------------------------------------
+    // Test: slow_receiver
+    // ------------------------------------------------------------------
+
+    task run_slow_receiver();
+      attn_row row;
+      int      first;
+      int      row_spacing;
+      longint  spacing;
+      longint  bound;
+
+      run_limit_cycles = 30_000 + 6 * PIXELS * (32 * SLOT_CYCLES + 1);
+      sink_ready_percent = 100;
+      log_rows = 1;
+      configure(random_range(4, 12), random_scale());
+
+      // Stalls of one to four cycles inside packets, at a packet start and before the last beat
+      first = rows_checked;
+      stall_plan.push_back('{first, 20, 1});
+      stall_plan.push_back('{first, 40, 2});
+      stall_plan.push_back('{first, 60, 3});
+      stall_plan.push_back('{first, 80, 4});
+      stall_plan.push_back('{first, 120, 1});
+      stall_plan.push_back('{first, 121, 3});
+      stall_plan.push_back('{first, 200, 1});
+      stall_plan.push_back('{first + 1, 0, 3});
+      stall_plan.push_back('{first + 1, 128, 1});
+      stall_plan.push_back('{first + 1, 255, 1});
+      for (int n = 0; n < 2; n++) begin
+        row = random_row(n % 4);
+        row.needs_single_config = 1;
+        queue_row(row, GAPS_NONE, 0, 0);
+      end
+      wait_all_drained();
+
+      // m_axis_tready low, high, high, repeated
+      sink_period = 3;
+      sink_high = 2;
+      for (int n = 0; n < 2; n++) begin
+        row = random_row(n + 2);
+        row.needs_single_config = 1;
+        queue_row(row, GAPS_NONE, 0, 0);
+      end
+      wait_all_drained();
+
+      // m_axis_tready high for two cycles in every 32 slots plus one. The
+      // receiver then takes a row in 128 such periods, within the spacing of
+      // rows back to back at D = 255, so the tiles still set the row rate.
+      row_spacing = row_min_cycles(255) + 6;
+      sink_period = 32 * SLOT_CYCLES + 1;
+      if (PIXELS / sink_high * sink_period >= row_spacing)
+        report_error($sformatf("a receiver period of %0d cycles cannot keep up with rows %0d cycles apart", sink_period,
+                               row_spacing));
+      configure(255, style_scale(STYLE_STEREO));
+      first = rows_checked;
+      for (int n = 0; n < 4; n++) begin
+        row = random_row(STYLE_STEREO);
+        row.needs_single_config = 1;
+        queue_row(row, GAPS_NONE, 0, 0);
+      end
+      wait_all_drained();
+
+      // A row's drain may start anywhere in the receiver's period, so each
+      // row ends within one period of the row schedule
+      bound = row_spacing + sink_period;
+      for (int n = first + 1; n < row_end_cycles.size(); n++) begin
+        spacing = row_end_cycles[n] - row_end_cycles[n - 1];
+        note($sformatf("rows %0d and %0d ended %0d cycles apart", n - 1, n, spacing));
+        if (spacing > bound)
+          report_error($sformatf("rows at D = 255 ended %0d cycles apart with m_axis_tready high 2 cycles in %0d, expected at most %0d (N + 6 = %0d)",
+                                 spacing, sink_period, bound, row_spacing));
+      end
+      sink_period = 0;
+      finish_run();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Test: reset_apb_status
+    // ------------------------------------------------------------------
+
+    // ROWS and STATUS back to back after presetn, up to 400 ns after the
+    // release. The core has been idle since the row's last beat, more than
+    // 400 ns before the release, so no snapshot may show BUSY, and ROWS may
+    // read only the reset value and then the core's count.
+    task check_status_after_presetn(input int rows_expected, input int offset_ns);
+      logic [31:0] rows_read;
+      logic [31:0] status;
+      bit          slave_error;
+      bit          completed;
+      int          count_reads;
+      bit          watched;
+      longint      setup_ps;
+
+      count_reads = 0;
+      watched = 0;
+      presetn_next = 1'b1;
+      while (!stopping && !watched) begin
+        setup_ps = now_ps();
+        apb_transfer(1'b0, ADDR_ROWS, '0, rows_read, slave_error, completed);
+        if (!completed || slave_error)
+          report_error($sformatf("ROWS read after presetn failed (fall %0d ns after the last beat)", offset_ns));
+        else if (rows_read === rows_expected)
+          count_reads++;
+        else if (rows_read !== 32'd0 || count_reads != 0 || setup_ps > presetn_release_ps + STATUS_DELAY_PS)
+          report_error($sformatf("ROWS reads %0d %0d ns after presetn rose, the core holds %0d since %0d ns before the fall",
+                                 rows_read, (setup_ps - presetn_release_ps) / 1000, rows_expected, offset_ns));
+
+        apb_transfer(1'b0, ADDR_STATUS, '0, status, slave_error, completed);
+        if (!completed || slave_error)
+          report_error($sformatf("STATUS read after presetn failed (fall %0d ns after the last beat)", offset_ns));
+        else if (status[1] !== 1'b0) begin
+          report_error($sformatf("STATUS.BUSY reads 1 %0d ns after presetn rose, the core idle since %0d ns before the fall",
+                                 (now_ps() - presetn_release_ps) / 1000, offset_ns));
+          void'(busy_reads.pop_back());
+        end
+        // The count is judged inside the loop, because after the loop this
+        // Verilator version read count_reads as the value it had before it
+        watched = (now_ps() >= presetn_release_ps + STATUS_WATCH_PS);
+        if (watched && count_reads == 0)
+          report_error($sformatf("ROWS never read %0d after presetn", rows_expected));
+      end
+    endtask
+
+    task run_reset_apb_status();
+      attn_row row;
+      longint  fall_ps;
+      longint  resume_ps;
+      int      scale;
+      int      first_window;
+      int      second_window;
+
+      run_limit_cycles = 250_000;
+      sink_ready_percent = 100;
+      configure(random_range(0, 3), random_scale());
+      row = random_row(STYLE_UNIFORM);
+      row.needs_single_config = 1;
+      queue_row(row, GAPS_NONE, 0, 0);
+      wait_drained(row);
+
+      // presetn falls 2 to 95 ns after the last beat of a row is taken, so
+      // that some fall meets a status request raised before that beat
+      for (int offset_ns = 2; offset_ns <= 95; offset_ns += 3) begin
+        configure(random_range(0, 3), random_scale());
+        row = random_row(random_range(0, 3));
+        row.needs_single_config = 1;
+        queue_row(row, GAPS_NONE, 0, 0);
+        wait_drained(row);
+
+        fall_ps = row.drained_ps + longint'(offset_ns) * 1000;
+        presetn_fall_ps = fall_ps;
+        while (presetn !== 1'b0)
+          @(core_tick);
+        wait_until_ps(fall_ps + PRESETN_HOLD_PS);
+        @(posedge pclk);
+        check_status_after_presetn(rows_since_reset & 'hFFFF, offset_ns);
+      end
+
+      // The mirror case on the configuration handshake. rst_core_n falls 0 to
+      // 88 cycles after a WINDOW write, across its transfer and the return to
+      // idle. WINDOW changes again during the reset, and pclk stops 60 ns
+      // after the fall, with the core still in reset, so that after the
+      // release the core can only take a transfer that the pclk side started
+      // during the reset. The row sent meanwhile must use the second WINDOW.
+      scale = random_range(1, 64);
+      first_window = 0;
+      second_window = 7;
+      core_reset_hold_ps = 80_000;
+      for (int step = 0; step < 23; step++) begin
+        configure(3, scale);
+        apb_write(ADDR_WINDOW, first_window);
+        core_reset_after(4 * step);
+        fall_ps = core_reset_fall_ps;
+        apb_write(ADDR_WINDOW, second_window);
+        if (!core_in_reset)
+          report_error("the second WINDOW write ended after the release of rst_core_n");
+        wait_until_ps(fall_ps + 60_000);
+        pclk_paused = 1;
+        while (core_in_reset)
+          @(core_tick);
+
+        row = random_row(STYLE_UNIFORM);
+        queue_row(row, GAPS_NONE, 0, 0);
+        wait_ready(row);
+        wait_cycles(600);
+        resume_ps = now_ps();
+        pclk_paused = 0;
+        wait_config_delivered();
+        wait_drained(row);
+        if (row.used_window != second_window)
+          report_error($sformatf("row %s after rst_core_n %0d cycles after a WINDOW write used D %0d, expected %0d (%s)",
+                                 row.name, 4 * step, row.used_window, second_window,
+                                 (row.first_output_ps < resume_ps) ? "started while pclk was stopped" : "started after pclk resumed"));
+      end
+      core_reset_hold_ps = CORE_RESET_CYCLES * core_period_ps;
+      finish_run();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Test: scan_hold
+    // ------------------------------------------------------------------
+
+    function void set_core_period(longint period_ps);
+      core_half_ps = period_ps / 2;
+      core_period_ps = period_ps;
+    endfunction
+
+    task run_scan_hold();
+      attn_row row;
+      longint  functional_ps;
+
+      run_limit_cycles = 40_000;
+      sink_ready_percent = 100;
+      log_rows = 1;
+      functional_ps = core_period_ps;
+      configure(random_range(8, 63), random_scale());
+      row = random_row(STYLE_MIXED);
+      row.needs_single_config = 1;
+      queue_row(row, GAPS_NONE, 0, 0);
+      wait_drained(row);
+      wait_cycles(20);
+
+      // Shift with both clocks at 10 ns, then with clk_core at its functional
+      // period. The stream ports carry no meaning in shift mode, so the core
+      // checks stay off until the resets that follow.
+      core_checks_on = 0;
+      sink_ready_percent = 0;
+      set_core_period(SCAN_PERIOD_PS);
+      wait_cycles(2);
+      scan_en_next = 1;
+      wait_cycles(SCAN_CYCLES);
+      set_core_period(functional_ps);
+      wait_cycles(SCAN_CYCLES);
+      scan_en_next = 0;
+      wait_cycles(1);
+
+      // Both resets before any functional check
+      @(posedge pclk);
+      presetn_next = 1'b0;
+      core_reset_next = 1;
+      wait (core_in_reset);
+      repeat (APB_RESET_CYCLES)
+        @(posedge pclk);
+      presetn_next = 1'b1;
+      while (core_in_reset)
+        @(core_tick);
+      sink_ready_percent = 100;
+      check_reset_values(0);
+
+      configure(random_range(8, 63), random_scale());
+      for (int n = 0; n < 2; n++) begin
+        row = random_row(n);
+        row.needs_single_config = 1;
+        queue_row(row, GAPS_NONE, 0, 0);
+      end
+      finish_run();
+    endtask
+
   endclass
 
   // ------------------------------------------------------------------
@@ -2018,6 +2326,8 @@ module fascia_attn_tb;
     // Pins before the first edge of either clock, then both resets between edges
     rst_core_n = 1'b1;
     presetn = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
     s_axis_tlast = 1'b0;
@@ -2037,18 +2347,21 @@ module fascia_attn_tb;
     tests = new;
     tests.power_on();
     case (test_name)
-      "workload":     tests.run_workload();
-      "halfrate":     tests.run_halfrate();
-      "idle":         tests.run_idle();
-      "windows":      tests.run_windows();
-      "backpressure": tests.run_backpressure();
-      "starvation":   tests.run_starvation();
-      "protocol":     tests.run_protocol();
-      "apb":          tests.run_apb();
-      "reset_core":   tests.run_reset_core();
-      "reset_apb":    tests.run_reset_apb();
-      "reset_both":   tests.run_reset_both();
-      "scale_switch": tests.run_scale_switch();
+      "workload":         tests.run_workload();
+      "halfrate":         tests.run_halfrate();
+      "idle":             tests.run_idle();
+      "windows":          tests.run_windows();
+      "backpressure":     tests.run_backpressure();
+      "starvation":       tests.run_starvation();
+      "protocol":         tests.run_protocol();
+      "apb":              tests.run_apb();
+      "reset_core":       tests.run_reset_core();
+      "reset_apb":        tests.run_reset_apb();
+      "reset_both":       tests.run_reset_both();
+      "scale_switch":     tests.run_scale_switch();
+      "slow_receiver":    tests.run_slow_receiver();
+      "reset_apb_status": tests.run_reset_apb_status();
+      "scan_hold":        tests.run_scan_hold();
       default:
         stop_run($sformatf("BENCH FAIL: unknown test %s", test_name));
     endcase

@@ -82,6 +82,7 @@ package fascia_attn_tb_pkg;
     longint first_output_ps     = 0;
     longint drained_ps          = 0;
     longint start_lower_ps      = 0;
+    int     used_window         = -1;
 
     // Keys of each query in ascending order, window and scale from result
     function void attend(row_result result);
