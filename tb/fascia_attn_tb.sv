@@ -2147,8 +2147,8 @@ module fascia_attn_tb;
                                  (now_ps() - presetn_release_ps) / 1000, offset_ns));
           void'(busy_reads.pop_back());
         end
-        // The count is judged inside the loop, because after the loop this
-        // Verilator version read count_reads as the value it had before it
+        // The count is judged inside the loop. After the loop, Verilator
+        // 5.046 read count_reads as the value it had before the loop.
         watched = (now_ps() >= presetn_release_ps + STATUS_WATCH_PS);
         if (watched && count_reads == 0)
           report_error($sformatf("ROWS never read %0d after presetn", rows_expected));
