@@ -12,8 +12,7 @@
 # build command that a signoff function run left in FOLDER, with
 # --assert named, so that the result does not rest on that default. It
 # builds it at COLUMNS = 16 and with ATTN_COLUMNS defined as 8, and runs
-# each plusargs entry of design.json and of the extra benches of
-# signoff/fascia_attn.toml on both.
+# each plusargs entry of design.json on both.
 # Usage: bench_assert.sh FOLDER OUT
 
 set -euo pipefail
@@ -24,12 +23,7 @@ command_file=$source_folder/bench/build.log.cmd
 mkdir -p "$out"
 
 # runs
-python3 -c '
-import json, tomllib
-runs = json.load(open("design.json"))["bench"]["plusargs"]
-for bench in tomllib.load(open("signoff/fascia_attn.toml", "rb")).get("extra_bench", []):
-    runs += bench["plusargs"]
-print("\n".join(runs))' >"$out/runs.txt"
+python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' >"$out/runs.txt"
 
 failed=0
 passed=0

@@ -127,16 +127,6 @@ names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]"
 reason = "the widest writable field (SCALE) ends at bit 15, so the upper half of a write is unused"
 
 # ------------------------------------------------------------------
-# Bench runs past the twelve of design.json
-# ------------------------------------------------------------------
-# design.json holds at most twelve runs, so these run as a second bench
-# of the same top and files.
-[[extra_bench]]
-top      = "fascia_attn_tb"
-files    = ["tb/fascia_attn_tb_pkg.sv", "tb/fascia_attn_tb.sv"]
-plusargs = ["+test=slow_receiver +seed=10", "+test=reset_apb_status +seed=11", "+test=scan_hold +seed=12"]
-
-# ------------------------------------------------------------------
 # Committed hand-off views
 # ------------------------------------------------------------------
 # Copies of the views that make top-views writes (flow/attn_tile/views.tcl)

@@ -1309,11 +1309,21 @@ module fascia_attn_tb;
       expect_register(ADDR_ERRORS, errors_since_reset, "ERRORS after pclk resumed");
     endtask
 
-    task finish_run();
+    task close_phase();
       wait_all_drained();
       wait_cycles(400);
       expect_register(ADDR_ROWS, rows_since_reset & 'hFFFF, "ROWS");
       expect_register(ADDR_ERRORS, (errors_since_reset > 'hFFFF) ? 'hFFFF : errors_since_reset, "ERRORS");
+    endtask
+
+    // A phase after the first has its own watchdog budget from its start
+    function void open_phase(string name, int budget_cycles);
+      run_limit_cycles = cycle + budget_cycles;
+      note($sformatf("phase %s from %0.3f ns, cycle %0d", name, $realtime, cycle));
+    endfunction
+
+    task finish_run();
+      close_phase();
       if (output_gaps > GAP_REPORTS)
         report_error($sformatf("%0d mid-packet gaps on m_axis in all, the first %0d listed above", output_gaps, GAP_REPORTS));
       if (!stopping)
@@ -1473,6 +1483,8 @@ module fascia_attn_tb;
       while (rows_checked < 4)
         @(core_tick);
       sink_ready_percent = 60;
+      close_phase();
+      slow_receiver();
       finish_run();
     endtask
 
@@ -1975,6 +1987,8 @@ module fascia_attn_tb;
         previous = current;
         current = next;
       end
+      close_phase();
+      reset_apb_status();
       finish_run();
     endtask
 
@@ -2029,21 +2043,23 @@ module fascia_attn_tb;
         queue_traffic(2);
         wait_drained(row);
       end
+      close_phase();
+      scan_hold();
       finish_run();
     endtask
 
     // ------------------------------------------------------------------
-    // Test: slow_receiver
+    // Phase: slow_receiver, after backpressure
     // ------------------------------------------------------------------
 
-    task run_slow_receiver();
+    task slow_receiver();
       attn_row row;
       int      first;
       int      row_spacing;
       longint  spacing;
       longint  bound;
 
-      run_limit_cycles = 30_000 + 6 * PIXELS * (32 * SLOT_CYCLES + 1);
+      open_phase("slow_receiver", 30_000 + 6 * PIXELS * (32 * SLOT_CYCLES + 1));
       sink_ready_percent = 100;
       log_rows = 1;
       configure(random_range(4, 12), random_scale());
@@ -2105,11 +2121,10 @@ module fascia_attn_tb;
                                  spacing, sink_period, bound, row_spacing));
       end
       sink_period = 0;
-      finish_run();
     endtask
 
     // ------------------------------------------------------------------
-    // Test: reset_apb_status
+    // Phase: reset_apb_status, after reset_apb
     // ------------------------------------------------------------------
 
     // ROWS and STATUS back to back after presetn, up to 400 ns after the
@@ -2155,15 +2170,16 @@ module fascia_attn_tb;
       end
     endtask
 
-    task run_reset_apb_status();
+    task reset_apb_status();
       attn_row row;
       longint  fall_ps;
       longint  resume_ps;
       int      scale;
       int      first_window;
       int      second_window;
+      string   first_beat;
 
-      run_limit_cycles = 250_000;
+      open_phase("reset_apb_status", 250_000);
       sink_ready_percent = 100;
       configure(random_range(0, 3), random_scale());
       row = random_row(STYLE_UNIFORM);
@@ -2220,17 +2236,16 @@ module fascia_attn_tb;
         pclk_paused = 0;
         wait_config_delivered();
         wait_drained(row);
+        first_beat = (row.first_output_ps < resume_ps) ? "while pclk was stopped" : "after pclk resumed";
         if (row.used_window != second_window)
-          report_error($sformatf("row %s after rst_core_n %0d cycles after a WINDOW write used D %0d, expected %0d (%s)",
-                                 row.name, 4 * step, row.used_window, second_window,
-                                 (row.first_output_ps < resume_ps) ? "started while pclk was stopped" : "started after pclk resumed"));
+          report_error($sformatf("row %s after rst_core_n %0d cycles after a WINDOW write used D %0d, expected %0d (first result beat %s)",
+                                 row.name, 4 * step, row.used_window, second_window, first_beat));
       end
       core_reset_hold_ps = CORE_RESET_CYCLES * core_period_ps;
-      finish_run();
     endtask
 
     // ------------------------------------------------------------------
-    // Test: scan_hold
+    // Phase: scan_hold, after reset_both
     // ------------------------------------------------------------------
 
     function void set_core_period(longint period_ps);
@@ -2238,11 +2253,11 @@ module fascia_attn_tb;
       core_period_ps = period_ps;
     endfunction
 
-    task run_scan_hold();
+    task scan_hold();
       attn_row row;
       longint  functional_ps;
 
-      run_limit_cycles = 40_000;
+      open_phase("scan_hold", 40_000);
       sink_ready_percent = 100;
       log_rows = 1;
       functional_ps = core_period_ps;
@@ -2286,7 +2301,6 @@ module fascia_attn_tb;
         row.needs_single_config = 1;
         queue_row(row, GAPS_NONE, 0, 0);
       end
-      finish_run();
     endtask
 
   endclass
@@ -2347,21 +2361,18 @@ module fascia_attn_tb;
     tests = new;
     tests.power_on();
     case (test_name)
-      "workload":         tests.run_workload();
-      "halfrate":         tests.run_halfrate();
-      "idle":             tests.run_idle();
-      "windows":          tests.run_windows();
-      "backpressure":     tests.run_backpressure();
-      "starvation":       tests.run_starvation();
-      "protocol":         tests.run_protocol();
-      "apb":              tests.run_apb();
-      "reset_core":       tests.run_reset_core();
-      "reset_apb":        tests.run_reset_apb();
-      "reset_both":       tests.run_reset_both();
-      "scale_switch":     tests.run_scale_switch();
-      "slow_receiver":    tests.run_slow_receiver();
-      "reset_apb_status": tests.run_reset_apb_status();
-      "scan_hold":        tests.run_scan_hold();
+      "workload":     tests.run_workload();
+      "halfrate":     tests.run_halfrate();
+      "idle":         tests.run_idle();
+      "windows":      tests.run_windows();
+      "backpressure": tests.run_backpressure();
+      "starvation":   tests.run_starvation();
+      "protocol":     tests.run_protocol();
+      "apb":          tests.run_apb();
+      "reset_core":   tests.run_reset_core();
+      "reset_apb":    tests.run_reset_apb();
+      "reset_both":   tests.run_reset_both();
+      "scale_switch": tests.run_scale_switch();
       default:
         stop_run($sformatf("BENCH FAIL: unknown test %s", test_name));
     endcase
