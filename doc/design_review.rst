@@ -344,9 +344,9 @@ DR-47  The s_axis_tready exception reads against     low       The exception is 
 DR-48  The ID reset value differs between Interface  medium    The tables give this design's value,      apb run                                 closed
        4.2 and release 1.2.                                    0x46410100, and 0x46410101 for release
                                                                1.2 beside it.
-DR-49  The assertions' scan rule is not in the       medium    Specification 12.2 states the rule.       scan_hold phase, run with assertions    open
-       plan, and only rst_core_n may turn them on              Every listed assertion is in the          at both COLUMNS settings
-       again.                                                  clk_core domain and waits for
+DR-49  The assertions' scan rule is not in the       medium    Specification 12.2 states the rule.       scan_hold phase of the run              open
+       plan, and only rst_core_n may turn them on              Every listed assertion is in the          reset_both, with assertions at both
+       again.                                                  clk_core domain and waits for             COLUMNS settings
                                                                rst_core_n.
 =====  ============================================  ========  ========================================  ======================================  ======
 
