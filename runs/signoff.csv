@@ -5,13 +5,13 @@ attn_tile,core_area_um2,9443.17
 attn_tile,die_area_um2,9702
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
-attn_tile,hold_slack_ns,0.00288
+attn_tile,hold_slack_ns,0.002191
 attn_tile,period_ns,1.111
-attn_tile,power_mw,12.2792
-attn_tile,setup_slack_ns,0.028727
+attn_tile,power_mw,12.277
+attn_tile,setup_slack_ns,0.028685
 attn_tile,synth_cells,42120
 attn_tile,timed_endpoints,14984
-attn_tile,wire_length_um,186189
+attn_tile,wire_length_um,186203
 fascia_attn,bench_row_cycles,4358
 fascia_attn,cell_area_um2,3398.04
 fascia_attn,core_area_um2,110839
