@@ -233,7 +233,7 @@ top-post-eco: top-trim
 # the post-route ECO's route (flow/fascia_attn/vt_swap.tcl)
 top-vt: top-post-eco
 	$(call top_stage,vt,$(call top_result,5_2_fix.odb 5_1_grt.sdc) $(TOP_OBJECTS)/fix_after.spef \
-	  $(TOP_BUILT_FILES) flow/fascia_attn/vt_swap.tcl,\
+	  $(TOP_BUILT_FILES) flow/fascia_attn/vt_swap.tcl flow/fascia_attn/clock_groups.tcl,\
 	  $(call top_result,5_2_route.odb),\
 	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/vt_swap.tcl RUN_LOG_NAME_STEM=5_2_vt \
 	    VT_INPUT=5_2_fix.odb VT_OUTPUT=5_2_route.odb))

@@ -77,6 +77,86 @@ proc vt_driver {net} {
   return ""
 }
 
+# ------------------------------------------------------------------
+# Clock groups
+# ------------------------------------------------------------------
+# The post-route ECO balances the groups before its route, and a delay
+# buffer that its placement puts away from its entry adds up to two
+# steps (run R34: the loader's capture group, a port group, at 597.1 ps
+# against 578). On the routed wires a group outside its window takes,
+# one cell at a time, the flavour of its own delay buffers or entry cell
+# that brings its mean nearest the window's middle. Clock cells take
+# every flavour that has a timing view, whatever DONT_USE_CELLS bars.
+source flow/fascia_attn/clock_groups.tcl
+
+proc vt_flavours {master} {
+  set name [$master getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem]} {
+    return {}
+  }
+  set found {}
+  foreach flavour {R L SL} {
+    set other [[ord::get_db] findMaster $stem$flavour]
+    if {$other ne "NULL" && [llength [get_lib_cells -quiet */$stem$flavour]]} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
+set port_pins [stream_port_pins]
+set clock_swaps 0
+dict for {name group} [clock_groups] {
+  lassign $group entry sinks
+  set at_port 0
+  foreach sink $sinks {
+    if {[dict exists $port_pins [string map {\\ {}} $sink]]} {
+      set at_port 1
+      break
+    }
+  }
+  lassign [expr {$at_port ? $::env(ECO_PORT_WINDOW) : $::env(ECO_CLOCK_WINDOW)}] lowest highest
+  set middle [expr {($lowest + $highest) / 2.0}]
+  set start [group_late $sinks]
+  set mean $start
+  set cells [concat [group_in_front $entry] [list [$entry getInst]]]
+  for {set round 0} {$round < 8 && ($mean < $lowest || $mean > $highest)} {incr round} {
+    set best {}
+    set nearest [expr {abs($mean - $middle)}]
+    foreach cell $cells {
+      set own [$cell getMaster]
+      foreach master [vt_flavours $own] {
+        if {$master eq $own} {
+          continue
+        }
+        $cell swapMaster $master
+        set trial [group_late $sinks]
+        if {abs($trial - $middle) < $nearest} {
+          set nearest [expr {abs($trial - $middle)}]
+          set best [list $cell $master]
+        }
+        $cell swapMaster $own
+      }
+    }
+    if {![llength $best]} {
+      break
+    }
+    lassign $best cell master
+    utl::report "clock vt: [$cell getName] [[$cell getMaster] getName] becomes [$master getName]"
+    $cell swapMaster $master
+    incr clock_swaps
+    set mean [group_late $sinks]
+  }
+  if {$mean != $start} {
+    utl::report [format "clock vt: group %-50s %s from %.1f to %.1f ps, window %s to %s" $name \
+      [expr {$at_port ? "port" : "    "}] $start $mean $lowest $highest]
+  } elseif {$mean < $lowest || $mean > $highest} {
+    utl::report [format "clock vt: group %-50s %s at %.1f ps, window %s to %s, no flavour helps" $name \
+      [expr {$at_port ? "port" : "    "}] $mean $lowest $highest]
+  }
+}
+utl::report "clock vt: $clock_swaps cells changed"
+
 utl::report "slew vt before:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
