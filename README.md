@@ -27,30 +27,36 @@ R27) and 1.0.1 from release 1.0 (commit 67c7092, run R20), what each holds and w
 open. The hand-off needs the activity checksums of commit cab1228, written after the
 run by make handoff-activity-record.
 
-Releases 1.1 and 1.2 are in preparation on main and not released. Release 1.1 adds
-spare cells to both levels (specification, section 14): 20 clusters of 22 cells on a
-4 x 5 grid over the tile's core and nine clusters beside the top's units and stream
-ports, each with inverters, buffers, NAND, NOR, AOI, OAI and XOR gates and two flops
-with an asynchronous clear, inputs tied and outputs open. Release 1.2 is a metal-only
-ECO of release 1.1: a write of a read-only register completes without SLVERR and has no
-effect, and ID reads 0x46410101 (Fascia-ATTN Interface, section 4). Its RTL and bench
-changes are patches in eco/ on copies of the frozen sources; make eco-build builds it
-from release 1.1's final top database with the spares alone (eco/flow.mk), and its
-sign-off configuration (signoff/fascia_attn_eco.toml) holds a frozen table against that
-database. The figures below are release 1.0.2's. The tile with spares passed sign-off
-with --record in run R31 (SIGNOFF PASS, 28 checks, setup +28.7 ps, hold +2.9 ps), and
-its views and record are committed (views/attn_tile and the tile's rows of
-runs/signoff.csv are now run R31's; release 1.0.2's are those of commit 4f698d2). The
-top with spares is not signed off: views/fascia_attn and its rows of runs/signoff.csv
-are still release 1.0.2's. Run R33 (at commit d943f8f) traced R31's late clock tree
-and its extra hold buffers to three flow faults and changed them: a leaf of the register
-branch spread over 129 um set the balance target 43 ps late, the register branch ended
-103 um from the root of its tree, and the ECO pass balanced its groups without wire
-parasitics; it also added a retry to the post-route ECO's local route, which had ended
-on one short against a held clock wire. The top built with these changes reaches its
-views, but in the flow's own report a stream port register arrives at 606.4 ps, over
-the 595 ps port window, so it is not yet a release candidate; its sign-off and the
-release runs of 1.1 and 1.2 are open.
+Main differs from release 1.0.2 in its base layers, and is not released. It adds spare
+cells to both levels (specification, section 14): 20 clusters of 22 cells on a 4 x 5
+grid over the tile's core and nine clusters beside the top's units and stream ports,
+each with inverters, buffers, NAND, NOR, AOI, OAI and XOR gates and two flops with an
+asynchronous clear, inputs tied and outputs open. It mends three RTL defects, each with
+a bench test that fails on the RTL of commit d4b319e and passes now (run R34):
+
+- The result stream left an empty cycle after a stall of odd length, so a receiver
+  ready two cycles in 33 halved the row rate. A one-word skid register behind the
+  result SRAM now holds the word that arrives while the output register is held
+  (specification, section 7).
+- After one reset alone, a side of a clock-crossing handshake could take a request
+  raised before that reset as new, so the status copies showed a snapshot older than
+  the reset. The receiving side of each handshake now holds its acknowledge high in
+  reset (specification, section 5.3).
+- The assertions fired in shift mode. They are now off while scan_en is high and until
+  the next reset (specification, section 12.2).
+
+The flow balances the clock groups of the stream port registers into the
+specification's 556 to 578 ps (section 9.1; it was 556 to 581 ps), and make handoff
+writes each mode's constraints as standalone SDC files that any STA reads without the
+sign-off installation (Fascia-ATTN Integration Notes, section 1).
+
+RUN_STATUS_PLACEHOLDER
+
+Release 1.2's metal-only ECO (the register change as patches, the patch search, the
+ECO's flow variant, its sign-off configuration and the base-layer check below M1) was
+built for the base before these mends. Its files stay in eco/, outside the build and
+CI, and run at commit d4b319e (make eco-source, eco-build, release-eco-signoff,
+base-layers there).
 
 Release 1.0.2 changes the flow, not the design: the post-route ECO routes locally (run
 R28). It routes only the nets that its edits change and the kept nets that crowd them,
@@ -164,26 +170,14 @@ at 48.45 ps against sign-off's 48.45 ps), the idle and half-rate power figures w
 checksums of their activity files, the hand-off folder (make handoff), the Fascia-ATTN
 Integration Notes, the Fascia-ATTN Release Notes, and the own checks for flat timing,
 flat clock, group latency, operand toggles, the normalizer gate, four-state reset, scan
-shift, SLVT share and the power ratios. For releases 1.1 and 1.2: spare clusters in
-both levels (make spare-report, make spare-pictures), the tile with spares signed off
-with its record and views (run R31), the 1.2 register change as patches with two bench
-tests that fail on the frozen RTL and pass on the patched copy, with coverage 100% /
-100% and mutants 96.7% / 90.0% on it (run R30), the patch search (eco/find_patch.py),
-the ECO's flow variant, whose stages ran through to GDS on a trial top in run R32
-(two registers patched with four spares, 14 nets routed in 46 s, every other wire
-kept), the base-layer check below M1 (eco/base_layers.py, seen to fail on a copy with
-one cell moved), and the review of the changed plan (DR-29 to DR-38).
+shift, SLVT share and the power ratios. Also closed: spare clusters in both levels (make spare-report,
+make spare-pictures), the three RTL mends with their bench tests (run R34), the stream
+port groups' window of 556 to 578 ps in the flow, the standalone hand-off constraints
+with their check and its self-test, the review of the changed plan for the spares and
+release 1.2 (DR-29 to DR-38) and for the mends (DR-39 to DR-49), and the tile with the
+mends and spares signed off with --release (run R34).
 
-Open for releases 1.1 and 1.2: the top with spares is built through in run R31 (its ECO
-pass stopped on a resizer error until commit dec70e9, section 4), and its sign-off with
---record passed 28 checks and failed two: one register's clock pin at 74.6 ps of slew at
-TT (limit 60), on a leaf that the post-route ECO's clock split left 129 um long, and the
-comparison with the committed views, which are still release 1.0.2's.
-In run R32's trial top, over release 1.0.2's tile, the post-route ECO's local route ended
-with one or two violations that its passes did not clear. The tile's north-west pin corner is crowded with hold buffers
-and routes slowly (R31). No release run of 1.1 or 1.2 has been made, the top's record
-in runs/signoff.csv and views/fascia_attn are release 1.0.2's, and the findings DR-29
-to DR-38 are open until those runs.
+OPEN_PLACEHOLDER
 
 Open: the local route's detours. It frees whole nets, and a freed net is routed again
 along its whole length among fixed wires, so the flat setup margin at SS is +4.0 ps
@@ -238,10 +232,7 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make signoff` | the release run: the tile placed, then built beside the top's synthesis and placement, the tile's sign-off beside the top's back end, the top's sign-off beside the scan, flat, SLVT and power checks, then final-equal; both sign-offs with --release, which compares the figures with the committed runs/signoff.csv (RELEASE_SIGNOFF=--record writes the figures instead, after a flow change that moves them); each step's log and time in build/release/, and a rerun after an interruption redoes only what is out of date. make stops when a variable SIGNOFF_MODE is set, since the constraints read it and would hold scan_en at 0 in the flow |
 
 | `make spare-report spare-pictures` | the spare cells of each level's final database by kind, with their shares, and the placed layouts with the spares marked (build/spares) |
-| `make eco-source eco-selftest` | the patched copy of the RTL and bench for release 1.2 (build/eco/source), and the patched bench's runs on the frozen RTL, each of which must fail |
-| `make eco-build` | release 1.2's metal-only ECO on the top's final database: synthesis of the patched copy, patch search, edit, local route, final database and GDS (flow variant eco) |
-| `make release-eco-signoff eco-own-checks base-layers` | the ECO's sign-off (signoff/fascia_attn_eco.toml), the own checks on the ECO, and its GDS against the base's below M1 |
-| `make base-layers-selftest tile-gate-selftest` | the base-layer check on small layouts, and the placed gate on a copy with one scan flop unclocked |
+| `make tile-gate-selftest` | the placed gate on a copy with one scan flop unclocked |
 
 Every result is written under `build/`.
 
@@ -260,4 +251,4 @@ Every result is written under `build/`.
 | doc/ | specification, interface, integration notes, design review |
 | views/ | LEF and Liberty views of both levels at SS, TT and FF, compared with the built ones by sign-off's rebuilt check |
 | runs/ | run table and records |
-| eco/ | release 1.2's RTL and bench patches, the patch search, the ECO's flow and checks |
+| eco/ | release 1.2's RTL and bench patches, the patch search, the ECO's flow, sign-off configuration and checks, outside the build and CI (they run at commit d4b319e) |
