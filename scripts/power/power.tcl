@@ -48,6 +48,8 @@ if {[info exists ::env(POWER_TOP_SPEF)] && $::env(POWER_TOP_SPEF) ne ""} {
 puts "POWER SECTION parasitics"
 report_parasitic_annotation
 puts "POWER LEAF CELLS [expr {[llength [get_cells -hierarchical *]] - [llength $tiles]}]"
+# spare cells drive no load by design, so their outputs carry no parasitics
+puts "POWER SPARE OUTPUTS [llength [get_pins -quiet -of_objects [get_cells -quiet -hierarchical spare_*] -filter {direction == output}]]"
 
 # Activity
 read_saif -scope [required POWER_SCOPE] [required POWER_SAIF]

@@ -93,9 +93,14 @@ def read_parasitics(text):
     unannotated = re.search(r"Found (\d+) unannotated drivers", block)
     partial = re.search(r"Found (\d+) partially unannotated drivers", block)
     leaves = re.search(r"^POWER LEAF CELLS (\d+)", block, re.M)
+    spares = re.search(r"^POWER SPARE OUTPUTS (\d+)", block, re.M)
     if not leaves:
         raise ValueError("no leaf cell count")
-    return (int(unannotated.group(1)) if unannotated else 0, int(partial.group(1)) if partial else 0,
+    if not spares:
+        raise ValueError("no spare output count")
+    # spare outputs are open by design and have no parasitics to read
+    found = int(unannotated.group(1)) if unannotated else 0
+    return (max(found - int(spares.group(1)), 0), int(partial.group(1)) if partial else 0,
             int(leaves.group(1)))
 
 
