@@ -118,3 +118,80 @@ make function (lock, design, bench, coverage, mutants) passed: row time 4,358 cy
 coverage 100% of lines and branches, mutants 96.7% caught (control 90.0%), with the
 survivors of run R29 (22, 92 and 94). make assertions passed 24 runs (twelve at each
 COLUMNS setting).
+
+6 Layout
+========
+
+Both levels were built from an empty build folder on a new machine of the same kind,
+with the RTL of commit 45aab4d and the flow of commit 4e5e1e5 (tile and top place, then
+the tile's back end beside the top's placement, then the top's), and the top's
+threshold-voltage stage and the stages after it again at commit 9df28d1. Every stage
+of that commit is up to date on the build, so make rebuilds it from committed files.
+Stage times from the flow's logs:
+
+==================  ==========  =========================================================
+Stage               Time        Result
+==================  ==========  =========================================================
+tile place          10.6 min    synthesis 42,120 cells, as in run R31
+tile route          47.4 min    detailed route clean
+top place           5.6 min     worst setup at placement +170.6 ps
+top trial route     11.7 min
+top ECO pass        33.1 min    4 delay buffers added, 21 removed, 5 cells made SLVT
+top post-route ECO  62.4 min    local route 6 violations after 18 passes (2,222 s), the
+                                retry clean after 12 passes (1,336 s)
+==================  ==========  =========================================================
+
+The tile passed sign-off with --record (28 checks) and then with --release (29 checks):
+setup +28.7 ps at SS, hold +2.2 ps, against +28.7 and +2.9 ps in run R31. Its Liberty
+views moved by under 1% and its LEF did not change. Both are committed.
+
+The first final top read the clock groups of the stream port registers as follows (late
+arrival at SS on the final extraction, a script over the flow's clock groups, not
+committed):
+
+================================================  =====  ==========  ==========
+Group                                             Sinks  Mean (ps)   Max (ps)
+================================================  =====  ==========  ==========
+u_loader/u_capture_icg                            145    597.1       602.4
+u_collector/u_out_icg                             144    543.8       546.4
+u_loader/u_control_icg                            32     533.2       534.0
+leaf_clknet_leaf_15_clk_trunk_registers_buffer    16     580.2       580.6
+================================================  =====  ==========  ==========
+
+The post-route ECO had added one delay buffer to the capture group on its estimate of
+552.1 ps, and that buffer added about 45 ps once placed and routed. The scan paths into
+the capture group then missed hold by 20.7 ps. The threshold-voltage stage now trims
+the groups by flavour on the routed wires (commit 9df28d1). It changed 6 cells: the
+capture group to 570.3 ps, the output gate group to 555.8 ps, the leaf to 565.9 ps,
+and three groups outside the port window into 540 to 578 ps. The final top's port
+registers then lie between 533.3 and 575.6 ps (mean 563.6), and every register of the
+top between 532.0 and 581.7 ps. The control gate group of the loader stays at
+532.8 ps: its gate is already RVT and has no delay buffer in front, so no flavour can
+delay it, and only a delay buffer, with a route, would.
+
+7 Sign-off of the top
+=====================
+
+The top's sign-off with --record (in a folder of its own, its record not committed)
+ended SIGNOFF FAIL: 29 checks passed and slack failed, on hold at FF in both modes,
+setup +20.5 ps:
+
+.. code-block:: text
+
+   Startpoint: s_axis_tdata[22] (input port clocked by clk_core) | Endpoint: u_loader/write_data[22]$_DFF_P_ | -0.0100
+
+and four more stream inputs into the same registers, at -8.8 to -8.1 ps. A session of
+the flow with the fast corner alone reads the worst of them at -1.7 ps, and the
+threshold-voltage stage's session with both corners at more than +5 ps, so the
+post-route ECO repaired them against too optimistic a figure. Not settled.
+
+The own checks on the same database: scan shift, four-state reset, latency, toggles
+and the normalizer gate pass. Power ratios first failed with 5,603 drivers without
+parasitics, of which the spare cells' open outputs are the new part; the check now
+leaves them out (scripts/power/power.tcl counts them) and passes at 3.05% idle and
+51.01% half rate. Flat clock passes insertion (581.7 ps) and fails the port window
+(533.3 to 575.6 ps, the loader's control gate group). Flat timing fails setup at SS by
+10.4 ps on m_axis_tready into the collector's output clock gate, whose group the trim
+took from 543.7 to 555.8 ps, and hold at FF by 7.4 ps on a scan path into the feeder.
+The top's views and record stay release 1.0.2's. A CI trial on a clean clone of
+commit 0ab2958 with an empty HOME passed 15 of 15 steps.

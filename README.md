@@ -50,7 +50,18 @@ specification's 556 to 578 ps (section 9.1; it was 556 to 581 ps), and make hand
 writes each mode's constraints as standalone SDC files that any STA reads without the
 sign-off installation (Fascia-ATTN Integration Notes, section 1).
 
-RUN_STATUS_PLACEHOLDER
+Run R34 laid both levels out once with these changes, from an empty build folder
+(runs/R34_mends.rst). The tile passes the sign-off command with --release, 29 checks
+(setup +28.7 ps at SS, hold +2.2 ps), and views/attn_tile and the tile's rows of
+runs/signoff.csv are R34's (commit e5213fd). The top with the mends is not signed off:
+its sign-off fails the slack check on hold at FF, where five stream inputs into the
+loader's capture registers (s_axis_tdata[22] the worst) miss by up to 10.0 ps in both
+modes; its other 29 checks pass (setup +20.5 ps). The flow's clock groups of
+the stream port registers lie in 556 to 578 ps but one, the loader's control gate group
+at 532.8 ps (its 32 registers at 530.9 to 534.0 ps, under the port window's 550 ps),
+which no flavour of its cells can delay. views/fascia_attn and the top's rows of
+runs/signoff.csv are still release 1.0.2's. The figures in the table below are release
+1.0.2's unless a row names run R34.
 
 Release 1.2's metal-only ECO (the register change as patches, the patch search, the
 ECO's flow variant, its sign-off configuration and the base-layer check below M1) was
@@ -177,7 +188,20 @@ with their check and its self-test, the review of the changed plan for the spare
 release 1.2 (DR-29 to DR-38) and for the mends (DR-39 to DR-49), and the tile with the
 mends and spares signed off with --release (run R34).
 
-OPEN_PLACEHOLDER
+Open for the top with the mends (run R34): the hold miss of the stream inputs at FF
+(sign-off reads -10.0 ps where a one-corner session of the flow reads -1.7 ps and the
+flow's two-corner session reads more than +5 ps, so the post-route ECO repaired them
+against too optimistic a figure); the loader's control gate group under the port
+groups' window, which needs a delay buffer and its route; the top's sign-off with
+--record and its views; the release runs of 1.1 and 1.2, for which the spare clusters
+and the review DR-29 to DR-38 stand. The post-route ECO's local route took 2,222 s and
+ended with 6 violations, and its retry, which frees held clock nets, routed clean in
+1,336 s. On the same top the own checks give: scan shift, four-state reset, latency,
+toggles and the normalizer gate pass; power ratios pass (3.05% / 51.01%) once the
+check leaves the spares' open outputs out of its count of drivers without parasitics;
+flat clock fails only the port window (533.3 to 575.6 ps, the control gate group) with
+insertion 581.7 ps; flat timing fails setup at SS by 10.4 ps (m_axis_tready into the
+collector's output clock gate) and hold at FF by 7.4 ps (a scan path into the feeder).
 
 Open: the local route's detours. It frees whole nets, and a freed net is routed again
 along its whole length among fixed wires, so the flat setup margin at SS is +4.0 ps
