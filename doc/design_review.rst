@@ -300,12 +300,13 @@ in which no side takes an old request or acknowledge as new (Specification 5.3),
 clock groups of the stream port registers the window of 556 to 578 ps (Specification
 9.1), and the assertions a rule for shift mode (Specification 12.2). A reviewer who saw
 only the requirements and the changed plan gave DR-39 to DR-49, listed in the following
-table. Partly means that the named check was run only outside the committed tests.
+table. Partly means that the named check was run only outside the committed tests, and
+closed that the named run passed in run R34.
 
 =====  ============================================  ========  ========================================  ======================================  ======
 ID     Failing case                                  Severity  Fix                                       Covered by                              Status
 =====  ============================================  ========  ========================================  ======================================  ======
-DR-39  A one-word skid holds too little if the read  high      The read is issued from registers, and a  gap monitor in every bench run,         open
+DR-39  A one-word skid holds too little if the read  high      The read is issued from registers, and a  gap monitor in every bench run,         closed
        enable comes from registers: a stall of two             word that finds the output and skid       slow_receiver phase of the
        cycles leaves three words for two places.               registers full is read again. The skid    backpressure run
                                                                then covers the re-read, so no gap
@@ -344,7 +345,7 @@ DR-47  The s_axis_tready exception reads against     low       The exception is 
 DR-48  The ID reset value differs between Interface  medium    The tables give this design's value,      apb run                                 closed
        4.2 and release 1.2.                                    0x46410100, and 0x46410101 for release
                                                                1.2 beside it.
-DR-49  The assertions' scan rule is not in the       medium    Specification 12.2 states the rule.       scan_hold phase of the run              open
+DR-49  The assertions' scan rule is not in the       medium    Specification 12.2 states the rule.       scan_hold phase of the run              closed
        plan, and only rst_core_n may turn them on              Every listed assertion is in the          reset_both, with assertions at both
        again.                                                  clk_core domain and waits for             COLUMNS settings
                                                                rst_core_n.
