@@ -31,7 +31,8 @@ set trim_spef $::env(OBJECTS_DIR)/eco_after.spef
 if {![file exists $trim_spef] || [file mtime $trim_spef] < [file mtime $::env(RESULTS_DIR)/$::env(TRIM_INPUT)]} {
   utl::error FLW 963 "No extraction of this route: $trim_spef is missing or older than $::env(TRIM_INPUT)."
 }
-read_spef $trim_spef
+source flow/fascia_attn/corner_spef.tcl
+read_corner_spef $trim_spef
 
 proc trim_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"

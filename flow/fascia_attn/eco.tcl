@@ -14,6 +14,7 @@
 # over 250,000 violations on the routed top of run R14.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source flow/fascia_attn/corner_spef.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 
 set block [ord::get_db_block]
@@ -24,7 +25,7 @@ proc eco_extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/$name.spef
-  read_spef $::env(OBJECTS_DIR)/$name.spef
+  read_corner_spef $::env(OBJECTS_DIR)/$name.spef
 }
 
 proc eco_pin_name {iterm} {
@@ -84,7 +85,7 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 # buffers, and its final registers arrived 22 ps later than release
 # 1.0.2's (run R33). The trial's extraction is read again, and the
 # session stops unless the worst slacks are those read before.
-read_spef $::env(OBJECTS_DIR)/eco_before.spef
+read_corner_spef $::env(OBJECTS_DIR)/eco_before.spef
 set eco_slack_again [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
 foreach before $eco_slack_before again $eco_slack_again {
   if {abs($before - $again) > 1e-13} {

@@ -39,7 +39,8 @@ set fix_wires $::env(RESULTS_DIR)/$::env(FIX_WIRES)
 if {![file exists $fix_spef] || [file mtime $fix_spef] < [file mtime $fix_wires]} {
   utl::error FLW 964 "No extraction of this route: $fix_spef is missing or older than $fix_wires."
 }
-read_spef $fix_spef
+source flow/fascia_attn/corner_spef.tcl
+read_corner_spef $fix_spef
 
 proc fix_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -58,33 +59,9 @@ proc fix_um {dbu} {
 # ------------------------------------------------------------------
 # Constraints of this session
 # ------------------------------------------------------------------
-# Scan enable and scan inputs are free in the flow's constraints, so
-# that their paths get hold repair. Sign-off holds scan_en at 0 in the
-# functional mode and times shift at the 10 ns shift clock, so their
-# setup at the functional period is no requirement, and repair here
-# leaves it alone (the flow's report showed -189 ps there in run R16).
-set_false_path -setup -from [get_ports {scan_en scan_in*}]
-
-# The neighbour of the stream ports, as flat timing models it. The
-# block's own constraints stay, so that repair meets both.
-set stream_in  [get_ports -filter "direction == input"  {s_axis_* m_axis_*}]
-set stream_out [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
-create_clock -name fix_stream_late -period 1111
-set_clock_latency -source $::env(FIX_STREAM_LATE) [get_clocks fix_stream_late]
-create_clock -name fix_stream_early -period 1111
-set_clock_latency -source $::env(FIX_STREAM_EARLY) [get_clocks fix_stream_early]
-foreach clock {fix_stream_late fix_stream_early} {
-  set_clock_uncertainty -setup 33 [get_clocks $clock]
-  set_clock_uncertainty -hold 8 [get_clocks $clock]
-}
-foreach {pattern budget} {s_axis_* 500 m_axis_* 445} {
-  set inputs  [get_ports -quiet -filter "direction == input" $pattern]
-  set outputs [get_ports -quiet -filter "direction == output" $pattern]
-  set_input_delay  -clock fix_stream_late  -max $budget -add_delay $inputs
-  set_input_delay  -clock fix_stream_late  -min 0       -add_delay $inputs
-  set_output_delay -clock fix_stream_early -max $budget -add_delay $outputs
-  set_output_delay -clock fix_stream_early -min 0       -add_delay $outputs
-}
+# Scan paths untimed for setup and the stream ports' neighbour
+# (flow/fascia_attn/eco_constraints.tcl)
+source flow/fascia_attn/eco_constraints.tcl
 
 proc fix_report {label} {
   utl::report "$label:"
@@ -109,7 +86,7 @@ proc fix_finish {} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OBJECTS_DIR)/fix_after.spef
-  read_spef $::env(OBJECTS_DIR)/fix_after.spef
+  read_corner_spef $::env(OBJECTS_DIR)/fix_after.spef
   fix_report "fix routed"
   report_check_types -max_slew -violators
 }

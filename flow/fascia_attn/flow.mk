@@ -167,7 +167,7 @@ top-trial: top-grt
 # route did so until run R20.
 top-eco: top-trial
 	$(call top_stage,eco1,$(call top_result,5_2_trial.odb 5_1_grt.sdc route.guide) $(TOP_BUILT_FILES) \
-	  flow/fascia_attn/eco.tcl flow/fascia_attn/clock_groups.tcl,\
+	  flow/fascia_attn/eco.tcl flow/fascia_attn/clock_groups.tcl flow/fascia_attn/corner_spef.tcl,\
 	  $(call top_result,5_2_eco1.odb) $(TOP_OBJECTS)/eco_after.spef,\
 	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/eco.tcl RUN_LOG_NAME_STEM=5_2_eco1 \
 	    ECO_INPUT=5_2_trial.odb ECO_OUTPUT=5_2_eco1.odb))
@@ -175,7 +175,7 @@ top-eco: top-trial
 # Threshold voltage trim of groups still late, on the routed database
 top-trim: top-eco
 	$(call top_stage,trim,$(call top_result,5_2_eco1.odb 5_1_grt.sdc) $(TOP_OBJECTS)/eco_after.spef \
-	  $(TOP_BUILT_FILES) flow/fascia_attn/clock_trim.tcl,\
+	  $(TOP_BUILT_FILES) flow/fascia_attn/clock_trim.tcl flow/fascia_attn/corner_spef.tcl,\
 	  $(call top_result,5_2_trim.odb),\
 	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/clock_trim.tcl RUN_LOG_NAME_STEM=5_2_trim \
 	    TRIM_INPUT=5_2_eco1.odb TRIM_OUTPUT=5_2_trim.odb))
@@ -225,7 +225,8 @@ endif
 
 top-post-eco: top-trim
 	$(call top_stage,post_eco,$(call top_result,5_2_trim.odb 5_2_eco1.odb 5_1_grt.sdc) $(TOP_OBJECTS)/eco_after.spef \
-	  $(TOP_BUILT_FILES) flow/fascia_attn/fix.tcl flow/fascia_attn/clock_groups.tcl $(top_fix_scripts),\
+	  $(TOP_BUILT_FILES) flow/fascia_attn/fix.tcl flow/fascia_attn/clock_groups.tcl $(top_fix_scripts) \
+	  $(addprefix flow/fascia_attn/,corner_spef.tcl eco_constraints.tcl),\
 	  $(call top_result,5_2_fix.odb) $(TOP_OBJECTS)/fix_after.spef,\
 	  $(top_fix_command))
 
@@ -233,7 +234,8 @@ top-post-eco: top-trim
 # the post-route ECO's route (flow/fascia_attn/vt_swap.tcl)
 top-vt: top-post-eco
 	$(call top_stage,vt,$(call top_result,5_2_fix.odb 5_1_grt.sdc) $(TOP_OBJECTS)/fix_after.spef \
-	  $(TOP_BUILT_FILES) flow/fascia_attn/vt_swap.tcl flow/fascia_attn/clock_groups.tcl,\
+	  $(TOP_BUILT_FILES) flow/fascia_attn/vt_swap.tcl flow/fascia_attn/clock_groups.tcl \
+	  $(addprefix flow/fascia_attn/,corner_spef.tcl eco_constraints.tcl),\
 	  $(call top_result,5_2_route.odb),\
 	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/vt_swap.tcl RUN_LOG_NAME_STEM=5_2_vt \
 	    VT_INPUT=5_2_fix.odb VT_OUTPUT=5_2_route.odb))
@@ -307,7 +309,7 @@ top_picture   = $(call top_any_orfs,$(1),RUN_SCRIPT=flow/fascia_attn/picture.tcl
 # $(call top_report_stage,STAGE,PICTURE)
 top_report_stage = $(call top_stage,report_$(1),$(call top_result,$(1).odb $(1).sdc \
     $(if $(filter 6_final,$(1)),6_final.spef)) $(if $(call report_placed,$(1)),$(TOP_TILE_VIEWS),$(TOP_BUILT_FILES)) \
-  $(addprefix flow/fascia_attn/,report_timing.tcl report_clock.tcl picture.tcl),\
+  $(addprefix flow/fascia_attn/,report_timing.tcl report_clock.tcl picture.tcl corner_spef.tcl),\
   $(TOP_REPORTS)/$(1)_timing.rpt $(if $(call report_placed,$(1)),,$(TOP_REPORTS)/$(1)_slow_clock_groups.rpt) \
     $(if $(2),$(TOP_WORK)/fascia_attn_$(1).png),\
   $(call top_timing,$(1)) $(if $(call report_placed,$(1)),,'&&' $(call top_clock,$(1))) \

@@ -14,7 +14,8 @@ if {$built} {
   set_propagated_clock [all_clocks]
 }
 if {$stage eq "6_final"} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  source flow/fascia_attn/corner_spef.tcl
+  read_corner_spef $::env(RESULTS_DIR)/6_final.spef
 } elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing
 } else {

@@ -28,7 +28,11 @@ set vt_spef $::env(OBJECTS_DIR)/fix_after.spef
 if {![file exists $vt_spef] || [file mtime $vt_spef] < [file mtime $::env(RESULTS_DIR)/$::env(VT_INPUT)]} {
   utl::error FLW 968 "No extraction of this route: $vt_spef is missing or older than $::env(VT_INPUT)."
 }
-read_spef $vt_spef
+source flow/fascia_attn/corner_spef.tcl
+read_corner_spef $vt_spef
+# Scan paths untimed for setup and the stream ports' neighbour, as in
+# the post-route ECO, for the clock trim's guard below
+source flow/fascia_attn/eco_constraints.tcl
 
 proc vt_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -87,7 +91,24 @@ proc vt_driver {net} {
 # one cell at a time, the flavour of its own delay buffers or entry cell
 # that brings its mean nearest the window's middle. Clock cells take
 # every flavour that has a timing view, whatever DONT_USE_CELLS bars.
+# A swap stands only if the worst setup and hold slacks stay at or
+# above the lower of their values before the trim and the post-route
+# ECO's margins (FIX_SETUP_MARGIN, FIX_HOLD_MARGIN), with the stream
+# ports' neighbour: in run R34 the trim made the collector's output
+# gate LVT, which raised its group from 543.7 to 555.8 ps, and flat
+# timing then failed setup at SS by 10.4 ps on m_axis_tready into that
+# gate's enable. Candidates are tried nearest the window's middle first.
 source flow/fascia_attn/clock_groups.tcl
+
+proc vt_slacks {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+lassign [vt_slacks] vt_setup_start vt_hold_start
+set vt_setup_floor [expr {min($vt_setup_start, $::env(FIX_SETUP_MARGIN))}]
+set vt_hold_floor  [expr {min($vt_hold_start, $::env(FIX_HOLD_MARGIN))}]
+utl::report [format "clock vt: worst setup %.1f ps and hold %.1f ps before, floors %.1f and %.1f ps" \
+  $vt_setup_start $vt_hold_start $vt_setup_floor $vt_hold_floor]
+set vt_refused 0
 
 proc vt_flavours {master} {
   set name [$master getName]
@@ -121,8 +142,8 @@ dict for {name group} [clock_groups] {
   set mean $start
   set cells [concat [group_in_front $entry] [list [$entry getInst]]]
   for {set round 0} {$round < 8 && ($mean < $lowest || $mean > $highest)} {incr round} {
-    set best {}
     set nearest [expr {abs($mean - $middle)}]
+    set candidates {}
     foreach cell $cells {
       set own [$cell getMaster]
       foreach master [vt_flavours $own] {
@@ -132,19 +153,32 @@ dict for {name group} [clock_groups] {
         $cell swapMaster $master
         set trial [group_late $sinks]
         if {abs($trial - $middle) < $nearest} {
-          set nearest [expr {abs($trial - $middle)}]
-          set best [list $cell $master]
+          lappend candidates [list [expr {abs($trial - $middle)}] $cell $master]
         }
         $cell swapMaster $own
       }
     }
-    if {![llength $best]} {
+    set taken 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+      lassign $candidate - cell master
+      set own [$cell getMaster]
+      $cell swapMaster $master
+      lassign [vt_slacks] setup hold
+      if {$setup < $vt_setup_floor || $hold < $vt_hold_floor} {
+        utl::report [format "clock vt: %s as %s refused, worst setup %.1f ps, hold %.1f ps" \
+          [$cell getName] [$master getName] $setup $hold]
+        $cell swapMaster $own
+        incr vt_refused
+        continue
+      }
+      utl::report "clock vt: [$cell getName] [$own getName] becomes [$master getName]"
+      incr clock_swaps
+      set taken 1
       break
     }
-    lassign $best cell master
-    utl::report "clock vt: [$cell getName] [[$cell getMaster] getName] becomes [$master getName]"
-    $cell swapMaster $master
-    incr clock_swaps
+    if {!$taken} {
+      break
+    }
     set mean [group_late $sinks]
   }
   if {$mean != $start} {
@@ -155,7 +189,7 @@ dict for {name group} [clock_groups] {
       [expr {$at_port ? "port" : "    "}] $mean $lowest $highest]
   }
 }
-utl::report "clock vt: $clock_swaps cells changed"
+utl::report "clock vt: $clock_swaps cells changed, $vt_refused swaps refused by the slack floors"
 
 utl::report "slew vt before:"
 report_worst_slack -max -digits 1
