@@ -19,8 +19,15 @@
 #    models the neighbour (specification, section 9.2): at FIX_STREAM_LATE
 #    for setup into the block and at FIX_STREAM_EARLY for hold at the
 #    outputs, the block's largest insertion at FF.
-# Parasitics are those that the ECO pass extracted from this route; the
-# trim changed only threshold voltages, not wires.
+# Parasitics (FIX_SPEF) are those extracted from the wires of FIX_WIRES;
+# the stages between changed only threshold voltages, not wires. The
+# stage runs twice: on the trimmed database with the ECO pass's
+# extraction, and again on the threshold-voltage stage's database with
+# the first round's (FIX_AFTER is the extraction that a round writes).
+# The second round mends what the first round's route and the flavour
+# swaps moved: in run R34 the loader's control gate group read 560.4 ps
+# on the ECO pass's route and 532.8 ps after the first round's edits and
+# route, under its window, with no round after it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # With FIX_SPLICED set, the session only checks and reports the design
@@ -34,7 +41,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC_FILE)
 set_propagated_clock [all_clocks]
-set fix_spef $::env(OBJECTS_DIR)/eco_after.spef
+set fix_spef $::env(OBJECTS_DIR)/$::env(FIX_SPEF)
 set fix_wires $::env(RESULTS_DIR)/$::env(FIX_WIRES)
 if {![file exists $fix_spef] || [file mtime $fix_spef] < [file mtime $fix_wires]} {
   utl::error FLW 964 "No extraction of this route: $fix_spef is missing or older than $fix_wires."
@@ -85,8 +92,8 @@ proc fix_finish {} {
   orfs_write_db $::env(RESULTS_DIR)/$::env(FIX_OUTPUT)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/fix_after.spef
-  read_corner_spef $::env(OBJECTS_DIR)/fix_after.spef
+  write_spef $::env(OBJECTS_DIR)/$::env(FIX_AFTER)
+  read_corner_spef $::env(OBJECTS_DIR)/$::env(FIX_AFTER)
   fix_report "fix routed"
   report_check_types -max_slew -violators
 }
@@ -345,13 +352,17 @@ global_connect
 # the ECO pass's route), and input241/A reached 327.5 ps against the
 # limit of 320. Every input port net whose loads lie farther than
 # FIX_PORT_REACH from its pin is routed again at twice each layer's
-# spacing.
-set port_rule [odb::dbTechNonDefaultRule_create $block port_spacing]
-foreach layer [[$db getTech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    set layer_rule [odb::dbTechLayerRule_create $port_rule $layer]
-    $layer_rule setWidth [$layer getWidth]
-    $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+# spacing; in the second round, a net that already has the rule keeps
+# its wire.
+set port_rule [$block findNonDefaultRule port_spacing]
+if {$port_rule eq "NULL"} {
+  set port_rule [odb::dbTechNonDefaultRule_create $block port_spacing]
+  foreach layer [[$db getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      set layer_rule [odb::dbTechLayerRule_create $port_rule $layer]
+      $layer_rule setWidth [$layer getWidth]
+      $layer_rule setSpacing [expr {2 * [$layer getSpacing]}]
+    }
   }
 }
 set port_reach [expr {$::env(FIX_PORT_REACH) * [$block getDbUnitsPerMicron]}]
@@ -359,6 +370,10 @@ set spaced {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set own_rule [$net getNonDefaultRule]
+  if {$own_rule ne "NULL" && [$own_rule getName] eq "port_spacing" && [$net getWire] ne "NULL"} {
     continue
   }
   set box [$bterm getBBox]

@@ -85,7 +85,7 @@ top_orfs       = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),$(1),TILE_
 top_built_orfs = $(call orfs,$(TOP_CONFIG),$(TOP_WORK),$(TOP_VARIANT),$(1),TILE_VIEW_DIR=$(TOP_BUILT_DIR) $(2))
 
 .PHONY: top-synth top-floorplan top-placed top-place top-cts top-grt top-trial top-route top-eco top-trim \
-  top-post-eco top-vt top-fill top-final top-gds top-views top-views-SS top-views-TT top-views-FF top-build \
+  top-post-eco top-vt top-post-eco2 top-fill top-final top-gds top-views top-views-SS top-views-TT top-views-FF top-build \
   top-report top-picture top-report-place top-report-cts top-report-grt top-report-final top-early top-elapsed
 
 # ------------------------------------------------------------------
@@ -146,7 +146,7 @@ top-cts: top-placed $(TOP_BUILT_FILES)
 # Routing: global route, a trial detailed route of one pass, the ECO
 # pass on its extracted wires (clock balance, hold and slew, then the
 # detailed route again, flow/fascia_attn/eco.tcl), the trim, the
-# post-route ECO, the flavour swap and fill.
+# post-route ECO, the flavour swap, the post-route ECO again and fill.
 top-grt: top-cts
 	$(call top_stage,grt,$(call top_result,4_cts.odb 4_cts.sdc) $(TOP_BUILT_FILES),\
 	  $(call top_result,5_1_grt.odb 5_1_grt.sdc route.guide),\
@@ -199,36 +199,42 @@ TOP_FIX_ROUTE ?= local
 TOP_LOCAL_DIR  = $(TOP_OBJECTS)/local_route
 LOCAL_HALO     = 10
 LOCAL_BLOAT    = 0.054
-top_fix_settings = FIX_INPUT=5_2_trim.odb FIX_WIRES=5_2_eco1.odb
+# $(call top_fix_command,INPUT,WIRES,SPEF,STEM,OUTPUT,AFTER,LOCAL_DIR):
+# one round of the post-route ECO on INPUT, whose wires are those of
+# WIRES, extracted in SPEF; STEM names its logs and files, AFTER the
+# extraction that it writes of OUTPUT.
+top_fix_settings = FIX_INPUT=$(1) FIX_WIRES=$(2) FIX_SPEF=$(3) FIX_AFTER=$(6) FIX_PORT_REACH=20
 
 ifeq ($(TOP_FIX_ROUTE),signal)
 top_fix_scripts =
-top_fix_command = $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_fix \
-  $(top_fix_settings) FIX_OUTPUT=5_2_fix.odb FIX_PORT_REACH=20)
+top_fix_command = $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_$(4) \
+  $(top_fix_settings) FIX_OUTPUT=$(5))
 else ifeq ($(TOP_FIX_ROUTE),local)
 top_fix_scripts = $(addprefix flow/fascia_attn/,local_try.sh local_retry.py local_near.py local_cut.py local_route.tcl local_splice.py)
 top_fix_command = \
-  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_fix \
-    $(top_fix_settings) FIX_PORT_REACH=20 FIX_REROUTE=local FIX_EDITED=5_2_fix_edited.odb) '&&' \
-  bash flow/fascia_attn/local_try.sh $(TOP_LOCAL_DIR) $(TOP_LOGS)/5_2_fix_route.log \
-    $(call top_result,5_2_fix_edited.odb 5_2_trim.odb 5_2_fix_edited.changed 5_2_fix_edited.guide) \
+  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_$(4) \
+    $(top_fix_settings) FIX_REROUTE=local FIX_EDITED=5_2_$(4)_edited.odb) '&&' \
+  bash flow/fascia_attn/local_try.sh $(7) $(TOP_LOGS)/5_2_$(4)_route.log \
+    $(call top_result,5_2_$(4)_edited.odb $(1) 5_2_$(4)_edited.changed 5_2_$(4)_edited.guide) \
     $(LOCAL_HALO) $(LOCAL_BLOAT) -- \
-  $(call top_built_orfs,8,run RUN_SCRIPT=flow/fascia_attn/local_route.tcl RUN_LOG_NAME_STEM=5_2_fix_route \
-    LOCAL_DIR=$(TOP_LOCAL_DIR)) '&&' \
-  openroad -exit -no_init -python flow/fascia_attn/local_splice.py $(call top_result,5_2_fix_edited.odb) \
-    $(TOP_LOCAL_DIR) $(call top_result,5_2_trim.odb) $(LOCAL_HALO) $(call top_result,5_2_fix_spliced.odb) '&&' \
-  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_fix_finish \
-    $(top_fix_settings) FIX_PORT_REACH=20 FIX_SPLICED=5_2_fix_spliced.odb FIX_OUTPUT=5_2_fix.odb)
+  $(call top_built_orfs,8,run RUN_SCRIPT=flow/fascia_attn/local_route.tcl RUN_LOG_NAME_STEM=5_2_$(4)_route \
+    LOCAL_DIR=$(7)) '&&' \
+  openroad -exit -no_init -python flow/fascia_attn/local_splice.py $(call top_result,5_2_$(4)_edited.odb) \
+    $(7) $(call top_result,$(1)) $(LOCAL_HALO) $(call top_result,5_2_$(4)_spliced.odb) '&&' \
+  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/fix.tcl RUN_LOG_NAME_STEM=5_2_$(4)_finish \
+    $(top_fix_settings) FIX_SPLICED=5_2_$(4)_spliced.odb FIX_OUTPUT=$(5))
 else
 $(error TOP_FIX_ROUTE is '$(TOP_FIX_ROUTE)', not signal or local)
 endif
 
+top_fix_inputs = $(TOP_BUILT_FILES) flow/fascia_attn/fix.tcl flow/fascia_attn/clock_groups.tcl $(top_fix_scripts) \
+  $(addprefix flow/fascia_attn/,corner_spef.tcl eco_constraints.tcl)
+
 top-post-eco: top-trim
 	$(call top_stage,post_eco,$(call top_result,5_2_trim.odb 5_2_eco1.odb 5_1_grt.sdc) $(TOP_OBJECTS)/eco_after.spef \
-	  $(TOP_BUILT_FILES) flow/fascia_attn/fix.tcl flow/fascia_attn/clock_groups.tcl $(top_fix_scripts) \
-	  $(addprefix flow/fascia_attn/,corner_spef.tcl eco_constraints.tcl),\
+	  $(top_fix_inputs),\
 	  $(call top_result,5_2_fix.odb) $(TOP_OBJECTS)/fix_after.spef,\
-	  $(top_fix_command))
+	  $(call top_fix_command,5_2_trim.odb,5_2_eco1.odb,eco_after.spef,fix,5_2_fix.odb,fix_after.spef,$(TOP_LOCAL_DIR)))
 
 # Faster flavour for the drivers of nets still near the slew limit on
 # the post-route ECO's route (flow/fascia_attn/vt_swap.tcl)
@@ -236,11 +242,20 @@ top-vt: top-post-eco
 	$(call top_stage,vt,$(call top_result,5_2_fix.odb 5_1_grt.sdc) $(TOP_OBJECTS)/fix_after.spef \
 	  $(TOP_BUILT_FILES) flow/fascia_attn/vt_swap.tcl flow/fascia_attn/clock_groups.tcl \
 	  $(addprefix flow/fascia_attn/,corner_spef.tcl eco_constraints.tcl),\
-	  $(call top_result,5_2_route.odb),\
+	  $(call top_result,5_2_vt.odb),\
 	  $(call top_built_orfs,14,run RUN_SCRIPT=flow/fascia_attn/vt_swap.tcl RUN_LOG_NAME_STEM=5_2_vt \
-	    VT_INPUT=5_2_fix.odb VT_OUTPUT=5_2_route.odb))
+	    VT_INPUT=5_2_fix.odb VT_OUTPUT=5_2_vt.odb))
 
-top-fill: top-vt
+# The post-route ECO's second round, on the threshold-voltage stage's
+# database with the first round's extraction (see fix.tcl); it writes
+# 5_2_route.odb, which fill reads.
+top-post-eco2: top-vt
+	$(call top_stage,post_eco2,$(call top_result,5_2_vt.odb 5_2_fix.odb 5_1_grt.sdc) $(TOP_OBJECTS)/fix_after.spef \
+	  $(top_fix_inputs),\
+	  $(call top_result,5_2_route.odb) $(TOP_OBJECTS)/fix2_after.spef,\
+	  $(call top_fix_command,5_2_vt.odb,5_2_fix.odb,fix_after.spef,fix2,5_2_route.odb,fix2_after.spef,$(TOP_LOCAL_DIR)2))
+
+top-fill: top-post-eco2
 	$(call top_stage,fill,$(call top_result,5_2_route.odb 5_1_grt.sdc) $(TOP_BUILT_FILES),\
 	  $(call top_result,5_3_fillcell.odb 5_route.odb 5_route.sdc),\
 	  $(call top_built_orfs,14,do-5_3_fillcell do-5_route do-5_route.sdc))
