@@ -13,16 +13,16 @@ attn_tile,synth_cells,42120
 attn_tile,timed_endpoints,14984
 attn_tile,wire_length_um,186203
 fascia_attn,bench_row_cycles,4358
-fascia_attn,cell_area_um2,3398.04
-fascia_attn,core_area_um2,110839
-fascia_attn,die_area_um2,113828
+fascia_attn,cell_area_um2,3611.33
+fascia_attn,core_area_um2,110992
+fascia_attn,die_area_um2,113983
 fascia_attn,excepted_endpoints,292
 fascia_attn,exceptions,18
-fascia_attn,hold_slack_ns,0.006783
+fascia_attn,hold_slack_ns,0.001467
 fascia_attn,max_delays_ns,1.111
 fascia_attn,period_ns,1.111
-fascia_attn,power_mw,150.695
-fascia_attn,setup_slack_ns,0.046143
-fascia_attn,synth_cells,14121
-fascia_attn,timed_endpoints,27691
-fascia_attn,wire_length_um,416187
+fascia_attn,power_mw,150.687
+fascia_attn,setup_slack_ns,0.041617
+fascia_attn,synth_cells,14568
+fascia_attn,timed_endpoints,28173
+fascia_attn,wire_length_um,422643
