@@ -25,11 +25,12 @@ if {[info commands at_mean_arrival] ne "" || [info exists ::clock_tree_built]} {
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
+# The SPEF's divider is '|', and the netlist's flat names hold '/' as
+# escaped characters, which OpenSTA's Verilog reader matches with its own
+# divider: switched to '|', 217,749 SPEF names went unfound at SS (run R35).
 set spef [setting SPEF]
 if {$spef ne ""} {
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
     read_spef $spef
-    sta::set_path_divider /
 }
 
 # ------------------------------------------------------------------

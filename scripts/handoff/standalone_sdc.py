@@ -117,6 +117,11 @@ def run(tool, script, folder, settings):
     text = (folder / "session.log").read_text(errors="replace")
     if result.returncode != 0 or re.search(r"^(\[ERROR|Error)", text, re.M):
         return f"{tool} failed, see {folder / 'session.log'}"
+    # A SPEF name that the design lacks leaves its net without parasitics
+    # and the slacks of the session unlike sign-off's.
+    unfound = len(re.findall(r"(STA-1650|Warning 1650)", text))
+    if unfound:
+        return f"{tool}: {unfound} SPEF names not found in the design, see {folder / 'session.log'}"
     return None
 
 
@@ -154,7 +159,10 @@ def write(args):
     config = read_config(args.config)
     args.platform = str(Path(args.flow_home) / "platforms" / "asap7")
     files = config.get("files", {})
-    odb, synth = Path(files.get("odb", "")), Path(files.get("synth", ""))
+    # The database that sign-off's own sessions read, exported with the
+    # names of its extraction: the flow's 6_final.odb names some nets
+    # otherwise (1,001 SPEF names not found at SS in run R35).
+    odb, synth = Path(args.signoff) / "layout" / "final.odb", Path(files.get("synth", ""))
     netlist = Path(args.netlist)
     missing = [str(path) for path in (odb, synth, netlist) if not path.is_file()]
     work = Path(args.work)
