@@ -80,6 +80,8 @@ R31    attn_tile    sign-off (PASS), record  +28.7     0        +2.9   0        
 R31    fascia_attn  ECO pass (FAIL)          n/a       n/a      n/a    n/a       n/a  n/a      5aa21ae
 R34    attn_tile    sign-off (PASS), release +28.7     0        +2.2   0         0    5,954    e5213fd
 R34    fascia_attn  sign-off (FAIL), record  +20.5     0        -10.0  0         0    3,609    9df28d1
+R35    fascia_attn  post-route ECO 2, routed +9.7      0        +5.5   0         0    n/a      72bb4bd
+R35    fascia_attn  sign-off (PASS), record  +41.6     0        +1.5   0         0    3,611    72bb4bd
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
 
 The records below give the cause and the decision of each run.
@@ -118,3 +120,4 @@ The records below give the cause and the decision of each run.
 - R32_eco_trial.rst: a trial of the top with spares over release 1.0.2's tile and of the release 1.2 ECO's stages on a stand-in base: two registers patched from four spares, 14 nets routed locally, and its sign-off.
 - R33_top_clock_tree.rst: the top's clock tree with spares built again: a leaf split by place, the branch buffers to the tree's root, the ECO pass's parasitics read again after its wires go, the local route's retry, and the top's sign-off with --record.
 - R34_mends.rst: three RTL mends with their bench tests, the port groups' window and the hand-off constraints, laid out once: the tile signed off, the top's flavour trim of its clock groups and its sign-off failing hold at FF on five stream inputs.
+- R35_corner_parasitics.rst: the two-corner flow sessions that read the extraction once and left hold at FF optimistic, the extraction read for every corner, the clock trim's slack floors, a second round of the post-route ECO, the top laid out again from the ECO pass and signed off with --record, and the hand-off constraints' check mended.

@@ -53,15 +53,18 @@ sign-off installation (Fascia-ATTN Integration Notes, section 1).
 Run R34 laid both levels out once with these changes, from an empty build folder
 (runs/R34_mends.rst). The tile passes the sign-off command with --release, 29 checks
 (setup +28.7 ps at SS, hold +2.2 ps), and views/attn_tile and the tile's rows of
-runs/signoff.csv are R34's (commit e5213fd). The top with the mends is not signed off:
-its sign-off fails the slack check on hold at FF, where five stream inputs into the
-loader's capture registers (s_axis_tdata[22] the worst) miss by up to 10.0 ps in both
-modes; its other 29 checks pass (setup +20.5 ps). The flow's clock groups of
-the stream port registers lie in 556 to 578 ps but one, the loader's control gate group
-at 532.8 ps (its 32 registers at 530.9 to 534.0 ps, under the port window's 550 ps),
-which no flavour of its cells can delay. views/fascia_attn and the top's rows of
-runs/signoff.csv are still release 1.0.2's. The figures in the table below are release
-1.0.2's unless a row names run R34.
+runs/signoff.csv are R34's (commit e5213fd). R34's top failed sign-off on hold at FF,
+since every two-corner session of the top's flow read the extraction once, which left
+the fast corner's clock wires short, so the ECO pass and the post-route ECO repaired
+hold against figures up to 26 ps too optimistic. Run R35 (runs/R35_corner_parasitics.rst)
+laid the top out again from the ECO pass on, at commit 72bb4bd, with each extraction
+read for every corner, a clock trim that keeps the worst slacks, and a second round of
+the post-route ECO after the threshold-voltage stage. The top passes the sign-off
+command with --record, 30 checks (setup +41.6 ps at SS, hold +1.5 ps at FF), and
+views/fascia_attn and the top's rows of runs/signoff.csv are R35's (commit 98e9f04).
+Every clock group of a stream port register lies in 556 to 578 ps (559.5 to 569.7 ps).
+The top's rows of the table below name run R35 where it measured them; the others are
+release 1.0.2's.
 
 Release 1.2's metal-only ECO (the register change as patches, the patch search, the
 ECO's flow variant, its sign-off configuration and the base-layer check below M1) was
@@ -126,25 +129,29 @@ Release 1.0.1 changed the flow from release 1.0 as follows:
 | Tile cells (synthesized) | at most 56,000 (plan 28,000) | 42,120 | R29, 4f698d2 |
 | Tile starting utilization | 58% | 58.01% | R09, 0eb08b6 |
 | Top flat starting utilization | 52% | 52.0% | R14, dc6e54c |
-| Top die area (goal) | at most 114,400 um2 | 113,828 um2 | R29, 4f698d2 |
+| Top die area (goal) | at most 114,400 um2 | 113,983 um2 | R35, 98e9f04 |
 | Tile channels | at most 12 um | 4.0 um | R14, dc6e54c |
-| SLVT share, tile / top (slvt-share) | at most 32% | 0.261% / 0.595% of cells (0.312% / 0.324% of area) | R29, 4f698d2 |
-| Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains in 1,429 shift cycles and 36 chains in 2,192 | R29, 4f698d2 |
+| SLVT share, tile / top (slvt-share) | at most 32% | 0.252% / 0.691% of cells (0.290% / 0.437% of area) | R35, 98e9f04 (tile of R34) |
+| Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains in 1,429 shift cycles (R29, 4f698d2) and 36 chains in 2,232 (R35, 98e9f04) | R29 and R35 |
 | Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass, control outputs known from cycle 164 | R29, 4f698d2 |
-| Top full sign-off, --release | SIGNOFF PASS | PASS, 30 checks | R29, 4f698d2 |
-| Top setup / hold slack, sign-off | at least 0 | +46.1 ps (SS) / +6.8 ps (FF, both modes) | R29, 4f698d2 |
-| Top static IR drop | at most 2.2% | 1.20% VDD (7.58 mV) / 1.17% VSS | R29, 4f698d2 |
-| Top port skew / clock pin slew, sign-off | 55.6 ps / 60 ps | 29.9 ps (FF) / 37.9 ps at TT; worst signal slew 316.9 ps (limit 320) | R29, 4f698d2 |
-| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 581.1 ps | R29, 4f698d2 |
-| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 79.4 / 49.6 / 55.7 ps across the block at SS / TT / FF; 48.6 ps within a tile at SS | R29, 4f698d2 |
-| Stream port register window (flat-clock) | 550 to 595 ps | 560.3 to 581.1 ps (mean 575.4), none outside | R29, 4f698d2 |
-| Flat timing (flat-timing) | met at SS, TT and FF | setup +4.0 / +189.6 / +270.2 ps, hold +9.8 / +9.8 / +6.8 ps at SS / TT / FF; stream input setup +4.0 ps at SS, stream output hold +55.2 ps at FF | R29, 4f698d2 |
-| Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.05% / 51.01% (full load 113.4 mW of standard cells) | R29, 4f698d2 |
+| Top full sign-off | SIGNOFF PASS | PASS, 30 checks, --record | R35, 98e9f04 |
+| Top setup / hold slack, sign-off | at least 0 | +41.6 ps (SS) / +1.5 ps (FF, shift mode; +2.3 ps functional) | R35, 98e9f04 |
+| Top static IR drop | at most 2.2% | 1.18% VDD (7.43 mV) / 1.19% VSS (7.50 mV) | R35, 98e9f04 |
+| Top port skew / clock pin slew, sign-off | 55.6 ps / 60 ps | 13.1 ps (FF) / 44.1 ps at TT; worst signal slew 314.2 ps (limit 320) | R35, 98e9f04 |
+| Insertion, clk_core to any sink (flat-clock) | at most 595 ps | 581.6 ps | R35, 98e9f04 |
+| Balance skew across the block / within a tile (flat-clock) | 100 ps / 80 ps | 62.4 / 47.0 / 63.1 ps across the block at SS / TT / FF; 49.8 ps within a tile at SS | R35, 98e9f04 |
+| Stream port register window (flat-clock) | 550 to 595 ps | 552.1 to 570.1 ps (mean 562.5), none outside | R35, 98e9f04 |
+| Flat timing (flat-timing) | met at SS, TT and FF | setup +9.7 / +180.4 / +265.3 ps, hold +15.1 / +14.5 / +5.5 ps at SS / TT / FF; stream input setup +9.7 ps at SS, stream output hold +46.3 ps at FF | R35, 98e9f04 |
+| Idle and half-rate power (power-ratios) | 15% / 60% of full load | 3.05% / 51.01% (full load 113.3 mW of standard cells) | R35, 98e9f04 |
 
 ![Routed top](doc/images/fascia_attn_final.png)
 
 *The routed top (release run R29, commit 4f698d2), M4 and M5 shown: SRAM banks at the west end, the stream logic between
 them, eight tiles in two rows with the spine of 17.3 um between them.*
+
+![Routed top of run R35](doc/images/fascia_attn_final_r35.png)
+
+*The routed top of run R35 (commit 72bb4bd), drawn by the flow's final report stage.*
 
 ![VSS drop](doc/images/fascia_attn_ir_vss_r29.png)
 
@@ -188,28 +195,36 @@ with their check and its self-test, the review of the changed plan for the spare
 release 1.2 (DR-29 to DR-38) and for the mends (DR-39 to DR-49), and the tile with the
 mends and spares signed off with --release (run R34).
 
-Open for the top with the mends (run R34): the hold miss of the stream inputs at FF
-(sign-off reads -10.0 ps where a one-corner session of the flow reads -1.7 ps and the
-flow's two-corner session reads more than +5 ps, so the post-route ECO repaired them
-against too optimistic a figure); the loader's control gate group under the port
-groups' window, which needs a delay buffer and its route; the top's sign-off with
---record and its views; the release runs of 1.1 and 1.2, for which the spare clusters
-and the review DR-29 to DR-38 stand. The post-route ECO's local route took 2,222 s and
-ended with 6 violations, and its retry, which frees held clock nets, routed clean in
-1,336 s. On the same top the own checks give: scan shift, four-state reset, latency,
-toggles and the normalizer gate pass; power ratios pass (3.05% / 51.01%) once the
-check leaves the spares' open outputs out of its count of drivers without parasitics;
-flat clock fails only the port window (533.3 to 575.6 ps, the control gate group) with
-insertion 581.7 ps; flat timing fails setup at SS by 10.4 ps (m_axis_tready into the
-collector's output clock gate) and hold at FF by 7.4 ps (a scan path into the feeder).
+Closed toward the top with the mends (run R35): the hold at FF (every two-corner flow
+session reads each extraction for every corner, and the post-route ECO runs a second
+round after the threshold-voltage stage), the loader's control gate group inside the
+port groups' window (569.7 ps), the flat setup at SS into the collector's output gate
+(the clock trim refuses swaps that lower the worst slacks), the top's sign-off with
+--record and its views, and the hand-off folder of R35 with its activity checksums,
+whose standalone constraints pass make handoff-sdc-check in all six mode and corner
+sessions and make handoff-sdc-selftest (the check's first run on a signed-off top
+failed on the SPEF's names, and is mended; runs/R35_corner_parasitics.rst).
+
+Open for the top with the mends: its sign-off with --release (the --record run passed);
+the release runs of 1.1 and 1.2, for which the spare clusters and the review DR-29 to
+DR-38 stand. The top's hold margins are thin: +2.3 ps at FF on the stream inputs,
+where the flow's two-corner session reads +8.6 ps, since sign-off and the flow pick the
+reference pin of the port delays each in its own session and extract the wires each in
+its own way, and +1.5 ps at FF on scan_in[35] in shift mode. The ECO pass now puts
+3,038 hold buffers on 1,738 endpoints, and the post-route ECO's first round 1,581 more;
+its local route took 1,616 s with 2 violations left and its retry 1,650 s. The
+platform's own final report of the finish stage (6_report.log) still reads its SPEF
+once, so its hold figures at FF are optimistic; no stage decides on it, and the flow's
+own final report (6_final_timing.rpt) reads it for each corner. The Fascia-ATTN Integration
+Notes give the insertion, stream timing and power figures of release 1.0.2 (run R29);
+run R35's are in its record.
 
 Open: the local route's detours. It frees whole nets, and a freed net is routed again
-along its whole length among fixed wires, so the flat setup margin at SS is +4.0 ps
+along its whole length among fixed wires, so in release 1.0.2 the flat setup margin at SS is +4.0 ps
 (5.5 ps less than release 1.0.1's, on m_axis_tready into the collector's row count) and
 one net reads 316.9 ps of slew (limit 320); freeing fewer nets, or keeping a freed net's
 unchanged parts, is the next step. The router's first two passes take 875 of the local
-route's 1,032 s, since its scratch region is 40% of the die. The top's hold margin is
-+6.8 ps at FF. The SRAMs are the platform's fakeram_256x128 models with typical timing
+route's 1,032 s, since its scratch region is 40% of the die. The SRAMs are the platform's fakeram_256x128 models with typical timing
 views only; power leaves out glitches and no silicon figure exists. The sign-off's
 mutant check counts the top's control mutant 96 as a survivor unless its tool proves it
 equivalent, which it did in runs R16, R25, R27 and R29 and not in R18 or R20; the bench
@@ -245,7 +260,7 @@ the four-state reset check, the ASAP7 platform of the flow, and Python 3 with py
 | `make tile-gate top-gate` | open timing setup, illegal placement and floating supplies of the placed levels |
 | `make tile-build top-build` | each level from RTL to GDS, with its LEF and Liberty views at SS, TT and FF (build/flow/LEVEL/views); the netlist, SPEF and SDC are in the flow's results |
 | `make tile-signoff top-signoff` | the sign-off command on each level, in build/signoff/ |
-| `make top-eco top-trim top-post-eco top-vt` | the top's ECO pass, clock trim, post-route ECO and threshold voltage swap stage, each from the database of the step before; the post-route ECO routes only its changed nets and the nets they crowd (TOP_FIX_ROUTE=local, the default since run R28), or every signal net with TOP_FIX_ROUTE=signal |
+| `make top-eco top-trim top-post-eco top-vt top-post-eco2` | the top's ECO pass, clock trim, post-route ECO, threshold voltage swap stage and the post-route ECO's second round, each from the database of the step before; the post-route ECO routes only its changed nets and the nets they crowd (TOP_FIX_ROUTE=local, the default since run R28), or every signal net with TOP_FIX_ROUTE=signal |
 | `make STAGE_MODE=status top-build` | which stages of a level would run, and why; every stage runs only when the content of its inputs changed |
 | `make gate-check gate-selftest` | the normalizer clock gate check of every bench run, and its self-test on a stuck enable |
 | `make final-equal` | the flow's final netlists and SPEF against sign-off's export, after both sign-offs |
