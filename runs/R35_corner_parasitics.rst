@@ -126,7 +126,9 @@ flops of the top), flat timing, flat clock and SLVT share passed (SLVT 0.691% of
 top's cells, 0.437% of its area), and power ratios passed (full load 113.3 mW of
 standard cells). The four-state check of the top was up to date from run R34, since the
 synthesized netlists did not change. make handoff-activity-record wrote the activity
-checksums of these netlists.
+checksums of these netlists. A second sign-off with --release, in a folder of its own
+(build/signoff/fascia_attn.rel), ended SIGNOFF PASS, 31 checks, with every figure equal
+to the committed record.
 
 5 Hand-off
 ==========

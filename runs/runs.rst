@@ -82,6 +82,7 @@ R34    attn_tile    sign-off (PASS), release +28.7     0        +2.2   0        
 R34    fascia_attn  sign-off (FAIL), record  +20.5     0        -10.0  0         0    3,609    9df28d1
 R35    fascia_attn  post-route ECO 2, routed +9.7      0        +5.5   0         0    n/a      72bb4bd
 R35    fascia_attn  sign-off (PASS), record  +41.6     0        +1.5   0         0    3,611    72bb4bd
+R35    fascia_attn  sign-off (PASS), release +41.6     0        +1.5   0         0    3,611    98e9f04
 =====  ===========  =======================  ========  =======  =====  ========  ===  =======  ========
 
 The records below give the cause and the decision of each run.

@@ -60,8 +60,8 @@ hold against figures up to 26 ps too optimistic. Run R35 (runs/R35_corner_parasi
 laid the top out again from the ECO pass on, at commit 72bb4bd, with each extraction
 read for every corner, a clock trim that keeps the worst slacks, and a second round of
 the post-route ECO after the threshold-voltage stage. The top passes the sign-off
-command with --record, 30 checks (setup +41.6 ps at SS, hold +1.5 ps at FF), and
-views/fascia_attn and the top's rows of runs/signoff.csv are R35's (commit 98e9f04).
+command with --record, 30 checks, and then with --release, 31 checks (setup +41.6 ps at
+SS, hold +1.5 ps at FF), and views/fascia_attn and the top's rows of runs/signoff.csv are R35's (commit 98e9f04).
 Every clock group of a stream port register lies in 556 to 578 ps (559.5 to 569.7 ps).
 The top's rows of the table below name run R35 where it measured them; the others are
 release 1.0.2's.
@@ -134,7 +134,7 @@ Release 1.0.1 changed the flow from release 1.0 as follows:
 | SLVT share, tile / top (slvt-share) | at most 32% | 0.252% / 0.691% of cells (0.290% / 0.437% of area) | R35, 98e9f04 (tile of R34) |
 | Scan shift, tile and top (scan-shift-tile, scan-shift-top) | every chain flushes | pass, 4 chains in 1,429 shift cycles (R29, 4f698d2) and 36 chains in 2,232 (R35, 98e9f04) | R29 and R35 |
 | Four-state reset, tile and top (four-state-tile, four-state-top) | no unknown control output | pass, control outputs known from cycle 164 | R29, 4f698d2 |
-| Top full sign-off | SIGNOFF PASS | PASS, 30 checks, --record | R35, 98e9f04 |
+| Top full sign-off | SIGNOFF PASS | PASS with --release, 31 checks (30 with --record) | R35, 98e9f04 |
 | Top setup / hold slack, sign-off | at least 0 | +41.6 ps (SS) / +1.5 ps (FF, shift mode; +2.3 ps functional) | R35, 98e9f04 |
 | Top static IR drop | at most 2.2% | 1.18% VDD (7.43 mV) / 1.19% VSS (7.50 mV) | R35, 98e9f04 |
 | Top port skew / clock pin slew, sign-off | 55.6 ps / 60 ps | 13.1 ps (FF) / 44.1 ps at TT; worst signal slew 314.2 ps (limit 320) | R35, 98e9f04 |
@@ -200,13 +200,12 @@ session reads each extraction for every corner, and the post-route ECO runs a se
 round after the threshold-voltage stage), the loader's control gate group inside the
 port groups' window (569.7 ps), the flat setup at SS into the collector's output gate
 (the clock trim refuses swaps that lower the worst slacks), the top's sign-off with
---record and its views, and the hand-off folder of R35 with its activity checksums,
+--record and --release and its views, and the hand-off folder of R35 with its activity checksums,
 whose standalone constraints pass make handoff-sdc-check in all six mode and corner
 sessions and make handoff-sdc-selftest (the check's first run on a signed-off top
 failed on the SPEF's names, and is mended; runs/R35_corner_parasitics.rst).
 
-Open for the top with the mends: its sign-off with --release (the --record run passed);
-the release runs of 1.1 and 1.2, for which the spare clusters and the review DR-29 to
+Open for the top with the mends: the release runs of 1.1 and 1.2, for which the spare clusters and the review DR-29 to
 DR-38 stand. The top's hold margins are thin: +2.3 ps at FF on the stream inputs,
 where the flow's two-corner session reads +8.6 ps, since sign-off and the flow pick the
 reference pin of the port delays each in its own session and extract the wires each in
