@@ -145,3 +145,6 @@ handoff-sdc-check then passed in all six sessions, and make handoff-sdc-selftest
 (the copies with a moved port delay and without the case analysis of scan_en both
 fail). On copies of the three SPEF files with one name changed, the check failed every
 session with '10 SPEF names not found in the design'.
+
+A CI trial on a clean clone of commit ee8728e with an empty HOME passed 15 of 15 steps;
+the commits after it change documents and records only.

@@ -63,8 +63,12 @@ the post-route ECO after the threshold-voltage stage. The top passes the sign-of
 command with --record, 30 checks, and then with --release, 31 checks (setup +41.6 ps at
 SS, hold +1.5 ps at FF), and views/fascia_attn and the top's rows of runs/signoff.csv are R35's (commit 98e9f04).
 Every clock group of a stream port register lies in 556 to 578 ps (559.5 to 569.7 ps).
-The top's rows of the table below name run R35 where it measured them; the others are
-release 1.0.2's.
+Every stage of both levels is up to date on this build at the current commit, so make
+rebuilds it from committed files; the stages before the top's ECO pass were built in
+run R34 and no full rebuild from an empty build folder has been made since. make
+handoff writes the hand-off folder of R35 (29 files, 343.1 MB, manifest of commit
+c1e1bf7). The top's rows of the table below name run R35 where it measured them; the
+others are release 1.0.2's.
 
 Release 1.2's metal-only ECO (the register change as patches, the patch search, the
 ECO's flow variant, its sign-off configuration and the base-layer check below M1) was
